@@ -97,3 +97,9 @@ max = 8.0
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 17.0
+
+# Outline at RTL freeze: the starting utilization of 48% for the frozen RTL gives a core of
+# 152.66 x 246.78 um and, with its margin, a die of 156.98 x 251.10 um (1.6:1, long edge west)
+[[goal]]
+figure = "die_area_um2"
+max = 39418
