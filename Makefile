@@ -145,7 +145,8 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/4_scan.def $(FLOW)/layout/5_place.def
 
 # The check must fail on a copy of the placed design with the capture SRAMs turned to face east and
-# rx_clk0 moved to the south edge, and on one with a flop cut out of its scan chain.
+# rx_clk0 moved to the south edge, on one with a flop cut out of its scan chain, on a floorplan without the
+# histograms of two lanes (about 1% less utilization) and on a die one site wider.
 check-floorplan-selftest: place
 	sed -e '/u_capture.u_ram fakeram_256x64/s/) N ;/) FN ;/' \
 	  -e '/- rx_clk0 /,/;/s/+ FIXED ( [0-9]* [0-9]* ) N/+ FIXED ( 80000 0 ) N/' \
@@ -155,7 +156,13 @@ check-floorplan-selftest: place
 	sed -e '0,/( [^ ]* SI )/s/( [^ ]* SI )//' $(FLOW)/layout/5_place.def > $(FLOW)/layout/chain_mutant.def
 	! cmp -s $(FLOW)/layout/5_place.def $(FLOW)/layout/chain_mutant.def
 	! python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/4_scan.def $(FLOW)/layout/chain_mutant.def
-	@echo "check-floorplan-selftest: the check failed on both mutants as it should"
+	sed -e '/g_histogram\\\[[23]\\\]/d' $(FLOW)/layout/4_scan.def > $(FLOW)/layout/utilization_mutant.def
+	! cmp -s $(FLOW)/layout/4_scan.def $(FLOW)/layout/utilization_mutant.def
+	! python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/utilization_mutant.def $(FLOW)/layout/5_place.def
+	sed -e 's/^DIEAREA ( 0 0 ) ( 156978 /DIEAREA ( 0 0 ) ( 157032 /' $(FLOW)/layout/5_place.def > $(FLOW)/layout/outline_mutant.def
+	! cmp -s $(FLOW)/layout/5_place.def $(FLOW)/layout/outline_mutant.def
+	! python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/4_scan.def $(FLOW)/layout/outline_mutant.def
+	@echo "check-floorplan-selftest: the check failed on all four mutants as it should"
 
 # Verification and integration
 

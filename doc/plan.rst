@@ -515,12 +515,14 @@ Floorplan
 The core is sized at 48% utilization, counting standard cells with scan flops and the
 macros. The estimate of 8,000 um2 of cells and 10,065 um2 of macros gives 18,065 um2
 and a core of 37,600 um2. With the outline at 1.6:1 and the long edge west, that is
-about 153 um wide and 245 um tall. The floorplan script derives the size from the
-synthesized area, so these figures move with the netlist.
+about 153 um wide and 245 um tall.
 
 For the frozen RTL (HISTOGRAM_BINS 13), synthesized with the flow's constraints of run
 004 (50,700 cells), the cells with scan flops take 8,017 um2 and the macros 10,065 um2,
-so 48% gives the outline below. The die keeps a 2.16 um margin around the core.
+so 48% gives the outline below. The die keeps a 2.16 um margin around the core. Chip
+integration places four slices side by side on this outline, so the floorplan script
+takes it as fixed figures, and the floorplan check fails when the synthesized netlist
+fills the core to more than half a percent away from 48%.
 
 .. list-table::
    :header-rows: 1

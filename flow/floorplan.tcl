@@ -24,22 +24,18 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core holds the cells and macros at 48%. The die is 1.6 times as tall as it is wide, so with a margin m
-# around the core, h + 2m = 1.6 (w + 2m) and w h = A give the core width from a quadratic.
-set utilization 0.48
-set aspect 1.6
+# The outline is agreed with chip integration, which tiles four slices, so it stays fixed. The plan derives
+# it from 48% starting utilization for the frozen RTL. The floorplan check holds the netlist to that figure.
 set margin 2.16
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * $margin * ($aspect - 1)}]
-set core_width [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+set core_width 152.658
+set core_height 246.78
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -10,9 +10,13 @@ import tomllib
 from collections import defaultdict
 
 UTILIZATION = 48.0
-UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE = 0.5
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
+# outline agreed with chip integration, die and core in um
+DIE = (156.978, 251.10)
+CORE = (152.658, 246.78)
+OUTLINE_TOLERANCE = 0.001
 ROW_HEIGHT = 0.27
 PIN_CHANNEL = 8.0
 FIFO_INSET = (7.5, 17.0)
@@ -214,7 +218,7 @@ def check_utilization(result, design, lef):
              if FLOP.match(component["master"]) and not component["master"].startswith("SDF")
              and not ASYNC_FLOP.match(component["master"])]
     result.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and not plain,
-                 f"{utilization:.1f}% of the {core_area:.0f} um2 core ({cells:.0f} um2 of cells, {macros:.0f} um2 "
+                 f"{utilization:.2f}% of the {core_area:.0f} um2 core ({cells:.0f} um2 of cells, {macros:.0f} um2 "
                  f"of macros; {len(plain)} flops not yet scan flops), target {UTILIZATION}%")
 
 
@@ -224,6 +228,13 @@ def check_outline(result, design):
     ratio = height / width
     result.check("outline", abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE and height > width,
                  f"{width:.2f} x {height:.2f} um, height over width {ratio:.3f}, target {ASPECT} with the long edge west")
+    core = core_box(design)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    fixed = all(abs(value - target) <= OUTLINE_TOLERANCE
+                for value, target in zip((width, height, core_width, core_height), DIE + CORE))
+    result.check("outline figures", fixed,
+                 f"die {width:.3f} x {height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, agreed die "
+                 f"{DIE[0]} x {DIE[1]} um and core {CORE[0]} x {CORE[1]} um")
 
 
 def check_macros(result, design, lef):
