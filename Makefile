@@ -41,8 +41,8 @@ scan: pdn
 	  --outputs $(FLOW)/layout/4_scan.odb $(FLOW)/layout/4_scan.def --log $(FLOW)/layout/4_scan.log \
 	  -- FLOW_INPUT=$(FLOW)/layout/3_pdn.odb FLOW_OUTPUT=$(FLOW)/layout/4_scan $(LAYOUT) flow/scan.tcl
 
-# Scan chains are stitched by location after global placement, and their order goes to scan_chains.txt for
-# the flush simulation.
+# Scan chains are stitched by location after global placement. The clock-tree stage then regroups each chain
+# by clock leaf and writes the final order to scan_chains_cts.txt for the flush simulation.
 place: scan
 	$(STAMP) $(FLOW)/global_place.stamp --inputs $(FLOW)/scan.stamp flow/global_place.tcl \
 	  --outputs $(FLOW)/layout/5_1_global_place.odb $(FLOW)/layout/5_1_global_place.def \
@@ -69,8 +69,10 @@ equivalence-place: place
 
 cts: place
 	$(STAMP) $(FLOW)/cts.stamp --inputs $(FLOW)/place.stamp flow/cts.tcl flow/report.tcl \
-	  --outputs $(FLOW)/layout/6_cts.odb $(FLOW)/layout/6_cts.def --log $(FLOW)/layout/6_cts.log \
+	  --outputs $(FLOW)/layout/6_cts.odb $(FLOW)/layout/6_cts.def $(FLOW)/layout/scan_chains_cts.txt \
+	  --log $(FLOW)/layout/6_cts.log \
 	  -- FLOW_INPUT=$(FLOW)/layout/5_place.odb FLOW_OUTPUT=$(FLOW)/layout/6_cts FLOW_REPORTS=$(FLOW)/layout/reports \
+	  FLOW_CHAINS=$(FLOW)/layout/scan_chains.txt FLOW_CHAINS_OUT=$(FLOW)/layout/scan_chains_cts.txt \
 	  $(LAYOUT) flow/cts.tcl
 	@cat $(FLOW)/layout/reports/6_cts_clocks.txt $(FLOW)/layout/reports/6_cts_clock_trees.txt
 
@@ -232,10 +234,10 @@ phy-table-selftest: clock-dumps
 	python3 scripts/phy_table.py $(CHECKS)/clocks/final_slow.txt $(CHECKS)/clocks/final_fast.txt --selftest $(CHECKS)/phy
 
 check-scan: eco
-	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains.txt --build $(CHECKS)/scan
+	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan
 
 check-scan-selftest: eco
-	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains.txt --build $(CHECKS)/scan --selftest
+	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan --selftest
 
 own-checks: check-slvt check-clocks phy-table check-x check-scan
 

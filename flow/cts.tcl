@@ -8,7 +8,7 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 
 # SRAM clock pins off the trees
 # The tree builder would give the macros a tree of their own, clocked well before the flops. We take their
-# clock pins off before the build and hang each one on the nearest leaf of its register tree afterwards.
+# clock pins off before the build and hang each one on its register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -78,8 +78,18 @@ foreach entry $macro_clocks {
       }
     }
   }
-  # Each SRAM clock pin gets a buffer of its own at the pin, so the leaf it hangs on carries one more
-  # buffer input and not the long wire to the macro, which slowed the clock edges of that leaf's flops.
+  # Each SRAM clock pin gets a buffer of its own at the pin, so the tree net it hangs on carries one more
+  # buffer input and not the long wire to the macro, which slowed the clock edges of a leaf's flops.
+  # Every macro input needs 50 ps of hold, so the macro clock should come no later than its flops' clock.
+  # The buffer therefore hangs two levels above the nearest leaf, or on the clock port where the tree
+  # (a lane's) is shallower.
+  for {set level 0} {$level < 2 && $best ne $root} {incr level} {
+    foreach driver [$best getITerms] {
+      if {[$driver isOutputSignal]} {
+        set best [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "sram_clock_buffer_$sram_buffers"]
   set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
   $sram_net setSigType CLOCK
@@ -93,6 +103,69 @@ foreach entry $macro_clocks {
     [[$iterm getMTerm] getName] [$best getName] [$buffer getName] [um $best_distance]]
 }
 detailed_placement
+
+# scan chains regrouped by clock leaf
+# Two neighbours in a chain on different leaves see the skew between those leaves on a path with no logic,
+# and most such links needed hold buffers. Each chain keeps its flops, but now takes them leaf by leaf, the
+# leaves in the order of their first flop in the placed chain and the flops of a leaf in their placed order.
+set chain_in [open $::env(FLOW_CHAINS)]
+set chain_lines [split [string trim [read $chain_in]] "\n"]
+close $chain_in
+set chain_out [open $::env(FLOW_CHAINS_OUT) w]
+set links 0
+set chain_flops {}
+foreach line [concat $chain_lines [list "chain end"]] {
+  if {[string match "#*" $line]} {
+    puts $chain_out $line
+    continue
+  }
+  if {![string match "chain *" $line]} {
+    lappend chain_flops $line
+    continue
+  }
+  if {[info exists chain_head]} {
+    set leaves {}
+    foreach name $chain_flops {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "cts: scan flop $name is not in the design"
+      }
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    dict for {leaf insts} $leaves {
+      lappend order {*}$insts
+    }
+    # a synchronizer's first stage may not end a chain
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [string match *sync_stage1* [[lindex $order $last] getName]]} {
+      incr last -1
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set port_in [lindex $chain_head 1]
+    set port_out [lindex $chain_head 2]
+    set previous [[$block findBTerm $port_in] getNet]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out_cell [$block findInst "scan_out_cell_[string trim [lindex [split $port_in {[}] 1] {]}]"]
+    [$out_cell findITerm A] disconnect
+    [$out_cell findITerm A] connect $previous
+    incr links [expr {[dict size $leaves] - 1}]
+    puts $chain_out [join $chain_head]
+    foreach inst $order {
+      puts $chain_out [string map {\\ ""} [$inst getName]]
+    }
+  }
+  set chain_head $line
+  set chain_flops {}
+}
+close $chain_out
+puts "cts: scan chains regrouped by clock leaf, $links links between leaves"
 
 # cfg_clk root delayed to core_clk
 # The cfg_clk tree is small and close to its port, so it comes out about 100 ps earlier than the core_clk
@@ -150,7 +223,9 @@ report_stage 6_cts_built
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15
+# The margin of 8 ps covers the 3 to 4 ps by which the estimates here came out above sign-off's extracted
+# hold slack, and the 4 to 6 ps by which flat timing at the chip top reads hold inside a block worse.
+repair_timing -hold -hold_margin 8
 detailed_placement
 optimize_mirroring
 check_placement -verbose

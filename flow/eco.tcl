@@ -79,7 +79,7 @@ if {!$repair} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
   repair_design
-  repair_timing -hold -hold_margin 15 -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin 8 -skip_cell_moves -skip_placing_again
 
   # place only what is new or resized
   set added 0

@@ -19,7 +19,7 @@ report_stage 7_global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
 
