@@ -239,12 +239,12 @@ check-scan: eco
 check-scan-selftest: eco
 	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan --selftest
 
-own-checks: check-slvt check-clocks phy-table check-x check-scan
+own-checks: check-floorplan check-slvt check-clocks phy-table check-x check-scan
 
 # Everything from a clean checkout: the layout and views, the whole sign-off, then the own checks.
 # Both parts run even when the first fails, and the target fails if either did.
 signoff: views
 	status=0; \
-	signoff run signoff/bert_rx.toml -j 8 --out build/signoff/bert_rx || status=1; \
+	signoff run signoff/bert_rx.toml -j 8 --record --out build/signoff/bert_rx || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
