@@ -44,8 +44,10 @@ result_top.copy_tree(top)
 
 empty = sorted(cell.name for cell in result.each_cell()
                if cell.is_empty() and cell.name not in macros and cell.cell_index() != result_top.cell_index())
+# KLayout ends with status 0 on sys.exit with a message, so the status is given as a number.
 if empty:
-    sys.exit(f"gds: cells without a layout: {' '.join(empty[:10])}")
+    print(f"gds: cells without a layout: {' '.join(empty[:10])}", file=sys.stderr)
+    sys.exit(1)
 macro_cells = sorted(cell.name for cell in result.each_cell() if cell.name in macros)
 print(f"gds: {sum(1 for _ in result.each_cell())} cells, SRAM macros kept empty: {' '.join(macro_cells)}")
 result.write(gds_path)
