@@ -50,5 +50,8 @@ if empty:
     sys.exit(1)
 macro_cells = sorted(cell.name for cell in result.each_cell() if cell.name in macros)
 print(f"gds: {sum(1 for _ in result.each_cell())} cells, SRAM macros kept empty: {' '.join(macro_cells)}")
-result.write(gds_path)
+# no dates in the file, so that a rebuild gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_path, save_options)
 print(f"gds: wrote {gds_path}")
