@@ -66,6 +66,11 @@ Ports
 ``trig_out`` and ``trig_event`` come straight from flip-flops clocked by
 ``core_clk``. ``trig_out`` rises in the same cycle as the event bits that cause it.
 
+``core_clk`` may pause. Each lane FIFO holds 64 words, so a pause during which no FIFO
+fills (fewer than 64 words, less the lane skew that the FIFO already holds) loses no
+word, and the lanes' flits are checked as if the clock had run. A longer pause
+overflows the FIFOs, which then recover as described under "Resets".
+
 Registers
 ---------
 

@@ -43,6 +43,7 @@ OTHER_ORDERED_SETS = (
     bytes([0x00, 0x00, 0xFF, 0xFF] * 4),
     bytes([SKP_END_SYMBOL] + [0x55] * 15),
 )
+OTHER_ORDERED_SET_BITS = 128
 
 # polynomials
 CRC_POLY = 0xC96C5795D7870F42
@@ -313,6 +314,15 @@ def skp_ordered_set(length, state):
     return data
 
 
+def false_end_ordered_set(bit):
+    """An ordered set other than SKP that carries the SKP end pattern from bit `bit` of
+    its 16 bytes. It is stripped like any other, but the search still finds the pattern.
+    The bits after the pattern are 0, so a block header read there is invalid."""
+    if not 8 <= bit <= OTHER_ORDERED_SET_BITS - SKP_END_PATTERN_BITS:
+        raise ValueError("pattern outside the ordered set, or over its first byte")
+    return (SKP_END_PATTERN << bit).to_bytes(OTHER_ORDERED_SET_BITS // 8, "little")
+
+
 class BitWriter:
     """Collects a bit stream, first bit in time at bit 0."""
 
@@ -347,6 +357,7 @@ class LaneStream:
     length: int = 0
     word_position: dict = field(default_factory=dict)
     skp: list = field(default_factory=list)
+    other: list = field(default_factory=list)
 
     def flip(self, position):
         if not 0 <= position < self.length:
@@ -358,7 +369,10 @@ def encode_lanes(encoding, flits, schedule, seeds):
     """Encode a schedule of ('skp', lengths), ('os', kind) and ('flit', index) items.
 
     Flit indices refer to flits, the bytes that the transmitter sends. Each lane has its
-    own scrambler, started from seeds[lane].
+    own scrambler, started from seeds[lane]. An item ('skp', lengths, 'reseed') starts
+    the scrambler from the seed again before the ordered set, which sends its state
+    like any other. The kind of an 'os' item indexes OTHER_ORDERED_SETS, or is a tuple
+    with one such index or 16 bytes for each lane.
     """
     lanes = []
     for lane in range(LANES):
@@ -368,6 +382,8 @@ def encode_lanes(encoding, flits, schedule, seeds):
         for item in schedule:
             kind = item[0]
             if kind == "skp":
+                if len(item) > 2 and item[2] == "reseed":
+                    state = seeds[lane]
                 length = item[1][lane]
                 if length not in SKP_LENGTHS[encoding]:
                     raise ValueError(f"SKP length {length} not allowed")
@@ -381,8 +397,14 @@ def encode_lanes(encoding, flits, schedule, seeds):
             elif kind == "os":
                 if encoding != ENCODING_128B130B:
                     raise ValueError("other ordered sets exist only in 128b/130b")
+                content = item[1][lane] if isinstance(item[1], tuple) else item[1]
+                if isinstance(content, int):
+                    content = OTHER_ORDERED_SETS[content]
+                if len(content) != OTHER_ORDERED_SET_BITS // 8 or content[0] == SKP_SYMBOL:
+                    raise ValueError("an ordered set other than SKP must have 16 bytes and must not start with SKP")
+                stream.other.append(writer.position)
                 writer.put(SYNC_ORDERED_SET, 2)
-                writer.put(int.from_bytes(OTHER_ORDERED_SETS[item[1]], "little"), 128)
+                writer.put(int.from_bytes(content, "little"), OTHER_ORDERED_SET_BITS)
             else:
                 index = item[1]
                 words = [lane_word(flits[index], lane, w) for w in range(WORDS_PER_FLIT)]
@@ -748,6 +770,22 @@ def selftest(corrupt=None):
             raw[lane][index] ^= 1 << ((position + offsets[lane]) % 64)
         decoded = _decoded_flits(raw, encoding)
         assert decoded == sent, f"encoding {encoding}: lanes do not decode to the sent flits"
+
+    # a SKP end pattern in another ordered set is found but changes no flit, and a
+    # SKP ordered set that restarts the scrambler sends the restarted state
+    rng_lanes = random.Random(7)
+    references = [make_flit(rng_lanes) for _ in range(2)]
+    kinds = tuple(false_end_ordered_set(13) if lane == 2 else 0 for lane in range(LANES))
+    schedule = [("skp", [16] * LANES), ("flit", 0), ("os", kinds), ("flit", 1),
+                ("skp", [16] * LANES, "reseed"), ("flit", 2), ("skp", [16] * LANES, "reseed"), ("flit", 3)]
+    sent = [references[f % 2] for f in range(4)]
+    seeds = [rng_lanes.getrandbits(23) | 1 for _ in range(LANES)]
+    lanes = encode_lanes(ENCODING_128B130B, sent, schedule, seeds)
+    raw = [pack_raw(lanes[lane], 5, rng_lanes, extra_words=2) for lane in range(LANES)]
+    found = [len(find_patterns(bit_string(raw[lane]))) for lane in range(LANES)]
+    assert found == [3, 3, 4, 3], f"SKP end patterns per lane: {found}"
+    assert _decoded_flits(raw, ENCODING_128B130B) == sent, "false SKP end or restarted scrambler"
+    assert lanes[0].skp[1]["state"] == lanes[0].skp[2]["state"] == seeds[0], "restarted scrambler state"
 
     # a line error shows up as exactly that bit error
     sent, _, lanes, raw = _selftest_stream(rng, ENCODING_1B1B, (5, 5, 5, 5))

@@ -41,6 +41,13 @@ REF_THRESHOLD = 64
 
 # OVERFLOW and CLOCK_LOSS bits of every lane
 LANE_EVENTS = 0xF << m.EVENT_OVERFLOW_SHIFT | 0xF << m.EVENT_CLOCK_LOSS_SHIFT
+LOCK_LOSS_EVENTS = m.EVENT_FLIT_LOCK_LOSS | m.EVENT_REF_LOCK_LOSS
+
+# cfg cycles after all locks are seen in which a wrong reference lock would be lost
+LOCK_HOLD_CYCLES = 40
+
+# tail of the errors run, in groups of 18 flits (one round of its references)
+BIN_CARRY_FLITS = 18 * 612
 
 # set by main() from the command line and the top level
 histogram_bins = None
@@ -151,6 +158,7 @@ class Window:
     close_ns: float = None
     log: bool = False
     unchecked: list = field(default_factory=list)
+    never_checked: set = field(default_factory=set)
     events: int = 0
     events_mask: int = m.EVENTS_ALL
     counters: m.Counters = None
@@ -177,7 +185,7 @@ class LatencyWindow:
 class Case:
     def __init__(self, name, encoding, seed, references, offsets=(0, 0, 0, 0), phases_ps=(0, 0, 0, 0),
                  flits=2500, gap=(5, 8), skp="lane", skp_fixed=None, other_os=0.0, skp_override=None,
-                 reference_start=None, log_enable=True, log_gate=False):
+                 reference_start=None, log_enable=True, log_gate=False, false_ends=(), tail=None):
         self.name = name
         self.encoding = encoding
         self.period = m.RX_PERIOD_NS[encoding]
@@ -190,6 +198,11 @@ class Case:
             reference_start = self.rng.randrange(self.reference_count)
         self.reference_start = reference_start
         self.schedule = self._schedule(flits, gap, skp, skp_fixed, other_os, skp_override or {})
+        if tail:
+            flits = self._tail(flits, *tail)
+        self.false_patterns = [0] * m.LANES
+        for number, lane in false_ends:
+            self._false_ends(number, lane)
         self.sent = [references[(reference_start + f) % self.reference_count] for f in range(flits)]
         self.seeds = [self.rng.getrandbits(23) | 0x400 for _ in range(m.LANES)]
         self.lanes = m.encode_lanes(encoding, self.sent, self.schedule, self.seeds)
@@ -197,6 +210,7 @@ class Case:
                       for lane in range(m.LANES)]
         self.phases_ps = phases_ps
         self.masks = {}
+        self.results = {}
         self.line_flips = [[] for _ in range(m.LANES)]
         self.damaged_skp = set()
         self.lines = [HEADER]
@@ -257,6 +271,34 @@ class Case:
                 schedule.append(("flit", flit))
                 flit += 1
         return schedule
+
+    def _tail(self, flits, count, gap, length):
+        """Append count flits in groups of gap, each after a SKP ordered set of length
+        bytes that restarts the scramblers. With gap a multiple of the reference count and
+        the same errors in every group, the lane words then repeat from group to group."""
+        if gap % self.reference_count:
+            raise ValueError(f"{self.name}: tail groups of {gap} flits do not repeat the references")
+        self.tail_first = flits
+        for start in range(flits, flits + count, gap):
+            self.schedule.append(("skp", [length] * m.LANES, "reseed"))
+            self.skp_first_flit.append(start)
+            self.schedule.extend(("flit", f) for f in range(start, min(start + gap, flits + count)))
+        return flits + count
+
+    def _false_ends(self, number, lane):
+        """Two other ordered sets on one lane that carry the SKP end pattern at one offset
+        that is not the lane's own: one after the first flit that follows SKP ordered set
+        number, the other two flits before the next one. The other lanes carry a plain
+        ordered set at the same places."""
+        skps = [i for i, item in enumerate(self.schedule) if item[0] == "skp"]
+        start, end = skps[number], skps[number + 1]
+        flits = [i for i in range(start, end) if self.schedule[i][0] == "flit"]
+        if len(flits) < 5:
+            raise ValueError(f"{self.name}: SKP interval {number} is too short for two false ends")
+        kinds = tuple(m.false_end_ordered_set(FALSE_END_BIT) if k == lane else 0 for k in range(m.LANES))
+        self.schedule.insert(flits[-2], ("os", kinds))
+        self.schedule.insert(flits[0] + 1, ("os", kinds))
+        self.false_patterns[lane] += 2
 
     def reference_index(self, f):
         return (self.reference_start + f) % self.reference_count
@@ -417,6 +459,7 @@ class Case:
 
     def flip(self, f, position, bit):
         self.mask(f)[position] ^= 1 << bit
+        self.results.pop(f, None)
         lane, stream_position = m.data_bit_position(self.lanes, f, position, bit)
         self.line_flips[lane].append(stream_position)
         return lane, stream_position
@@ -433,7 +476,9 @@ class Case:
         return bytes(flit)
 
     def result(self, f):
-        return m.check_flit(self.received(f), self.references[self.reference_index(f)])
+        if f not in self.results:
+            self.results[f] = m.check_flit(self.received(f), self.references[self.reference_index(f)])
+        return self.results[f]
 
     def errored(self, f):
         return f in self.masks and any(self.masks[f]) or self.result_cached(f).errored
@@ -664,6 +709,9 @@ class Case:
                 if self.errored(f):
                     raise ValueError(f"{self.name}: errored flit {f} at a window edge")
                 continue
+            if f in window.never_checked:
+                histogram.add_unchecked()
+                continue
             if not self._checked(window, f):
                 if self.errored(f):
                     raise ValueError(f"{self.name}: errored flit {f} where it may not be checked")
@@ -689,7 +737,7 @@ class Case:
             if window.open_ns - BEFORE_MARGIN_NS <= last <= window.close_ns + self.after_margin:
                 high += 1
             if window.open_ns + self.open_margin <= last <= window.close_ns - CLOSE_MARGIN_NS:
-                if self._checked(window, f):
+                if self._checked(window, f) and f not in window.never_checked:
                     low += 1
         return low, high
 
@@ -788,6 +836,7 @@ class Case:
         for lane in range(m.LANES):
             found = len(m.find_patterns(m.bit_string(self.files[lane].raw[0])))
             expected = len(self.lanes[lane].skp) - sum(1 for d in self.damaged_skp if d[0] == lane)
+            expected += self.false_patterns[lane]
             if found != expected:
                 raise ValueError(f"{self.name}: lane {lane} has {found} SKP end patterns, expected {expected}")
         decoded = m.join_segments(segments)
@@ -863,8 +912,8 @@ def run_workload():
 def run_nrz():
     override = {1: (8, 24, 12, 20), 2: (24, 8, 20, 12), 3: (12, 20, 8, 24), 4: (20, 12, 24, 8)}
     case = Case("nrz", m.ENCODING_128B130B, 202, references(22, 2),
-                offsets=(3, 61, 0, 22), phases_ps=(0, 400, 900, 1500), flits=1100, gap=(9, 11),
-                other_os=0.35, skp_override=override)
+                offsets=(3, 61, 0, 22), phases_ps=(0, 400, 900, 1500), flits=2000, gap=(9, 11),
+                other_os=0.35, skp_override=override, false_ends=[(number, lane) for lane, number in FALSE_ENDS])
     case.comment("128b/130b with SKP ordered sets of 8 to 24 bytes and other ordered sets")
     case.setup()
     window = case.open_window(log=True)
@@ -879,6 +928,17 @@ def run_nrz():
     case.emit("cpf_end", 4 * 2 * REGISTER_ACCESS_NS)
     window.events = m.EVENT_TRIGGER
     case.close_window(window, histogram=True, records=(0, 5))
+
+    case.comment("core_clk stops while a broken SKP sync header arrives on each lane in turn")
+    window = case.open_window(log=True)
+    for lane in range(m.LANES):
+        stop_end = backlog_header(case, window, lane)
+    first = case.flit_after(stop_end + 150.0)
+    case.sparse_errors(first, first + 20, 0.3)
+    case.close_window(window, records=(0,))
+
+    for lane, number in FALSE_ENDS:
+        false_end_phase(case, lane, number)
 
     # The lanes' own SKP lengths already move them by up to two words, so 28 more keeps
     # the deskew inside its 32-word range.
@@ -922,6 +982,63 @@ def damage_headers(case, first, last):
     if len(waiting) > 1:
         raise ValueError(f"{case.name}: lanes {waiting} carry no 12-byte SKP ordered set that fits")
     return [lane for lane in range(m.LANES) if lane not in waiting]
+
+
+def backlog_header(case, window, lane, stop_ns=40.0):
+    """Stop core_clk while the broken SKP header of one lane arrives.
+
+    Every FIFO then holds about 20 words, and the join drains them faster than the
+    lanes deliver, so the decoder takes the words around the broken header in
+    consecutive cycles and relocks in the cycle right after it drops block lock. The
+    stop is far shorter than a FIFO, so nothing overflows and no flit is lost.
+    """
+    after = max(case.late + GUARD_NS + 200.0, window.open_ns + 200.0)
+    offset = case.files[lane].offsets[0]
+    for skp in case.lanes[lane].skp:
+        header_ns = case.position_time(lane, skp["start"])
+        block = (skp["start"] + 2 + offset) % 64
+        if skp["length"] == 12 and block >= 32 and header_ns - stop_ns / 2 > after:
+            break
+    else:
+        raise ValueError(f"{case.name}: no 12-byte SKP ordered set left on lane {lane}")
+    case.lanes[lane].flip(skp["start"])
+    cycles = int(stop_ns / m.CFG_PERIOD_NS)
+    case.comment(f"{cycles} cfg cycles without core_clk around the broken header on lane {lane}")
+    case.wait_until(header_ns - stop_ns / 2)
+    case.emit("core_clock off")
+    case.wait(cycles)
+    case.emit("core_clock on")
+    return header_ns + stop_ns
+
+
+# lane and SKP interval of each pair of false SKP ends in the nrz run, and the bit of
+# the ordered set at which the pattern starts (not a multiple of 32, so a foreign offset)
+FALSE_ENDS = ((2, 106), (0, 131))
+FALSE_END_BIT = 13
+
+
+def false_end_phase(case, lane, number):
+    """Two SKP end patterns at one foreign offset in the other ordered sets of a lane.
+
+    The first makes a candidate and the second moves the decoder there. Its next block
+    header is invalid, so it drops block lock and relocks on the next SKP ordered set,
+    and the lane misses the two flits in between. The join then meets the lane's marker
+    against the other lanes' data, which is a marker mismatch.
+    """
+    case.comment(f"false SKP ends in two ordered sets of lane {lane}: the decoder moves, the join realigns")
+    window = case.open_window(log=True)
+    first = case.inside_first(window)
+    case.sparse_errors(first, first + 8, 0.4)
+    stream = case.lanes[lane]
+    pattern_mask = (1 << m.SKP_END_PATTERN_BITS) - 1
+    ends = [start for start in stream.other if start > stream.skp[number]["start"]
+            and (stream.bits >> (start + 2 + FALSE_END_BIT)) & pattern_mask == m.SKP_END_PATTERN]
+    move_ns = case.position_time(lane, ends[1])
+    if case.flit_last(first + 12) + 100.0 > move_ns:
+        raise ValueError(f"{case.name}: false SKP ends in interval {number} come too early")
+    damaged_interval(case, window, move_ns, m.EVENT_MARKER_MISMATCH)
+    window.events = m.EVENT_MARKER_MISMATCH | m.EVENT_FLIT_LOCK_LOSS | m.EVENT_REF_LOCK_LOSS
+    case.close_window(window, records=(0,))
 
 
 def nrz_latency(case, window):
@@ -1079,7 +1196,8 @@ def run_errors():
     # The two bad references come round every 18 flits, so each window edge must fall in
     # the 16 clean flits between them, and the log is enabled only inside windows.
     refs = references(66, 18, crc_error=(3,), fec_error=(4,))
-    case = Case("errors", m.ENCODING_1B1B, 606, refs, flits=2200, log_gate=True)
+    case = Case("errors", m.ENCODING_1B1B, 606, refs, flits=2200, log_gate=True,
+                tail=(BIN_CARRY_FLITS + 18 * 6, 18, 16))
     case.comment("reference 3 has a wrong CRC and reference 4 wrong FEC check bytes, sent the same way")
     case.setup()
 
@@ -1126,11 +1244,42 @@ def run_errors():
         f = records[record][0]
         case.wait_until(case.flit_last(f) + PIPELINE_MAX_NS + 20.0, strict=False)
         case.check_record(window, record, records)
-    case.close_window(window, histogram=True, final=True)
+    case.close_window(window, histogram=True)
     case.write(m.REG_COMMAND, m.COMMAND_LOG_CLEAR)
     case.poll(m.REG_STATUS, 0, m.STATUS_LOG_FULL, 100)
     case.read(m.REG_LOG_COUNT, 0)
+    bin_carry(case)
     case.finish()
+
+
+def bin_carry(case):
+    """Lane 1 carries six runs of nine errored bytes in every flit of the tail, enough
+    for its bin of nine-byte runs to pass 65,535 and carry into the count's third byte.
+
+    Lane byte 0 and 60 stay clean, so the runs never merge with the CRC bytes that we
+    set to match each damaged flit, and flit lock holds. The flits carry more bit errors
+    than the usual REF_THRESHOLD, so the threshold is raised for the tail.
+    """
+    lane = 1
+    starts = range(1, 60, 10)
+    case.comment(f"{BIN_CARRY_FLITS} flits with runs of nine errored bytes on lane {lane} and good CRCs")
+    for f in range(case.tail_first, case.tail_first + BIN_CARRY_FLITS):
+        for start in starts:
+            for k in range(start, start + 9):
+                case.flip(f, m.flit_position(lane, k), k % 8)
+        received = case.received(f)
+        crc = m.crc64(received[:m.CRC_START]).to_bytes(m.CRC_BYTES, "little")
+        for k in range(m.CRC_BYTES):
+            case.flip_byte(f, m.CRC_START + k, crc[k] ^ received[m.CRC_START + k])
+    case.write(m.REG_REF_THRESHOLD, 0xFFF)
+    window = case.open_window()
+    if case.flit_last(case.tail_first) < window.open_ns + case.open_margin:
+        raise ValueError(f"{case.name}: the tail starts before its window")
+    case.close_window(window, histogram=True, final=True)
+    counts = window.histogram.bins[lane]
+    nine = min(9, histogram_bins) - 1
+    if counts[nine] < 0x10000 + 256:
+        raise ValueError(f"{case.name}: bin {nine} of lane {lane} reaches only {counts[nine]}")
 
 
 def run_axi():
@@ -1340,8 +1489,7 @@ def run_resets():
     case.counter(m.COUNTER_BIT_ERRORS, 0, 0)
     case.read(m.REG_LOG_COUNT, 0)
     case.read(m.REG_CTRL, case.control(check=True))
-    case.poll_lock()
-    case.read(m.REG_EVENTS, 0, LANE_EVENTS)
+    relock_held(case)
     window = reset_window(case, "after the core reset")
 
     case.comment("cfg reset: registers go to reset values, counters keep their snapshot")
@@ -1357,7 +1505,7 @@ def run_resets():
     case.read(m.REG_LOG_COUNT, len(window.records), 0x1FF)
     case.write(m.REG_CTRL, case.control())
     case.write(m.REG_CTRL, case.control(check=True))
-    case.poll_lock()
+    relock_held(case)
     reset_window(case, "after the cfg reset")
 
     for lane, cycles in ((0, 40), (1, 40), (2, 40), (3, 40), (1, 10)):
@@ -1366,9 +1514,7 @@ def run_resets():
         case.reset(f"rx{lane}", cycles)
         case.write(m.REG_SCRATCH, 0x100 + lane)
         case.read(m.REG_SCRATCH, 0x100 + lane)
-        case.poll_lock()
-        # The lane only restarts, so no lane may report an overflow or a lost clock.
-        case.read(m.REG_EVENTS, 0, LANE_EVENTS)
+        relock_held(case)
         reset_window(case, f"after the rx reset of lane {lane}")
 
     case.comment("core reset while a log read waits for the core domain")
@@ -1378,9 +1524,20 @@ def run_resets():
     case.poll(m.REG_STATUS, m.STATUS_CORE_READY, m.STATUS_CORE_READY, 100)
     case.read(m.REG_LOG_COUNT, 0)
     case.read(m.LOG_BASE, 0, 0)
-    case.poll_lock()
+    relock_held(case)
     reset_window(case, "after the core reset with a log read", final=True)
     case.finish()
+
+
+def relock_held(case):
+    """Clear the lock-loss events of the restart, wait for every lock and check that the
+    locks then hold. A reference search that settled on a wrong index would lose
+    reference lock within four flits. A reset alone never reports an overflow or a lost
+    clock either."""
+    case.write(m.REG_EVENTS, LOCK_LOSS_EVENTS)
+    case.poll_lock()
+    case.wait(LOCK_HOLD_CYCLES)
+    case.read(m.REG_EVENTS, 0, LANE_EVENTS | LOCK_LOSS_EVENTS)
 
 
 def reset_window(case, title, final=False):
@@ -1519,10 +1676,40 @@ def run_os_damage():
     for f in range(first, first + 4):
         case.random_errors(f, case.rng.randint(1, 3), positions=range(4, 242))
     case.deliberate_crc_runs.append(first + 3)
-    damaged_interval(case, window, case.flit_last(first + 3) + 1.0, m.EVENT_FLIT_LOCK_LOSS, margin=0.0)
+    marked_bad_crc(case, window, first + 3)
     window.events = m.EVENT_FLIT_LOCK_LOSS | m.EVENT_REF_LOCK_LOSS
     case.close_window(window, records=(0, 1, 2, 3), final=True)
     case.finish()
+
+
+def marked_bad_crc(case, window, last_bad, count=6):
+    """After flit lock is lost, the flits that start after the next few SKP ordered sets
+    also fail their CRC, while the flits before each ordered set pass. Only a marked flit
+    with a good CRC regains flit lock, so STATUS shows deskew lock without flit lock
+    until the marked flit after the last of them."""
+    loss_ns = case.flit_last(last_bad) + 1.0
+    marked = [f for f in case.skp_first_flit if f > last_bad + 1][:count + 1]
+    for f in marked[:count]:
+        case.random_errors(f, 1, positions=range(4, 242))
+        window.never_checked.add(f)
+    case.comment(f"the marked flits after the next {count} SKP ordered sets fail their CRC as well")
+    case.wait_until(loss_ns + 100.0, strict=False)
+    case.poll(m.REG_EVENTS, m.EVENT_FLIT_LOCK_LOSS, m.EVENT_FLIT_LOCK_LOSS, 40)
+    regain_ns = case.flit_last(marked[count]) + PIPELINE_MIN_NS
+    reads = 0
+    for f in marked[1:count]:
+        read_ns = max(case.flit_last(f) + PIPELINE_MAX_NS + 20.0, case.late + GUARD_NS)
+        if read_ns + REGISTER_ACCESS_NS + GUARD_NS > regain_ns:
+            break
+        case.wait_until(read_ns)
+        case.read(m.REG_STATUS, m.STATUS_DESKEW_LOCK, m.STATUS_DESKEW_LOCK | m.STATUS_FLIT_LOCK)
+        reads += 1
+    if reads < 2:
+        raise ValueError(f"{case.name}: only {reads} STATUS reads fit before flit lock returns")
+    relocked = case.poll_lock(case.lock_cycles(3))
+    window.unchecked.append((loss_ns, relocked + 20.0))
+    first = case.flit_after(relocked + 60.0)
+    case.sparse_errors(first, first + 12, 0.4)
 
 
 def next_skp(case, time_ns, lane, words):
