@@ -8,7 +8,7 @@ STAMP := python3 scripts/stamp.py
 include tools/tools.mk
 
 .PHONY: synth equivalence-synth floorplan pdn scan place equivalence-place cts global-route route final eco gds views \
-  check-floorplan check-floorplan-selftest
+  abstract-selftest check-floorplan check-floorplan-selftest
 
 # Each stage runs again only when the content of its inputs changed; a stage's stamp stands for all
 # that came before it.
@@ -122,26 +122,44 @@ gds: eco
 	  --outputs $(FLOW)/final/bert_rx.gds --log $(FLOW)/final/gds.log \
 	  -- klayout -zz -r flow/gds.py -rd def=$(FLOW)/final/bert_rx.def -rd gds=$(FLOW)/final/bert_rx.gds
 
-# Each corner's timing model is written in a session that loads that corner alone, from the functional
-# constraints without the port driving cells, which would count into every arc of the model.
+# Hand-off views. Each timing model is written in a session that loads its own corner alone, because with
+# several loaded the fast model takes the slow clock-to-output. The models come from the functional
+# constraints with every set_driving_cell removed, not only those of the clock ports, because the chip
+# times its own driver into every input pin of the model. The present writer gives the same model with
+# them, but one that counts a driving cell puts the clock port's into every arc and the data ports' into
+# their setup and hold. The SDC of each mode keeps its driving cells, as the block was signed off with them.
 VIEWS := $(FLOW)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 views: gds
 	@mkdir -p $(VIEWS)/sdc
 	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(VIEWS)/sdc/$$(basename $$file); done
+	cp $(FLOW)/final/bert_rx.gds $(FLOW)/final/bert_rx.v $(FLOW)/final/bert_rx_slow.spef \
+	  $(FLOW)/final/bert_rx_fast.spef $(VIEWS)/
+	cp $(FLOW)/final/bert_rx_slow.spef $(VIEWS)/bert_rx_typical.spef
 	$(foreach corner,$(VIEW_CORNERS),$(STAMP) $(FLOW)/views_$(corner).stamp \
 	  --inputs $(FLOW)/eco.stamp flow/views.tcl $(CONSTRAINTS) \
 	  --outputs $(VIEWS)/bert_rx_$(corner).lib --log $(VIEWS)/bert_rx_$(corner).log \
 	  -- FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CORNERS=$(corner) FLOW_CLOCK_TREE=1 \
-	  FLOW_SDC=$(VIEWS)/sdc/bert_rx_func.sdc FLOW_SPEF=$(FLOW)/final/bert_rx_$(subst typical,slow,$(corner)).spef \
+	  FLOW_SDC=$(VIEWS)/sdc/bert_rx_func.sdc FLOW_SPEF_DIR=$(VIEWS) \
 	  FLOW_LIBERTY=$(VIEWS)/bert_rx_$(corner).lib $(LAYOUT) flow/views.tcl &&) true
-	$(STAMP) $(FLOW)/views_abstract.stamp --inputs $(FLOW)/eco.stamp flow/views.tcl $(CONSTRAINTS) \
-	  --outputs $(VIEWS)/bert_rx.lef $(VIEWS)/bert_rx.sdc --log $(VIEWS)/bert_rx_abstract.log \
-	  -- FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/bert_rx_func.sdc \
-	  FLOW_LEF=$(VIEWS)/bert_rx.lef FLOW_SDC_OUT=$(VIEWS)/bert_rx.sdc $(LAYOUT) flow/views.tcl
-	cp $(FLOW)/final/bert_rx.gds $(FLOW)/final/bert_rx.v $(FLOW)/final/bert_rx_slow.spef \
-	  $(FLOW)/final/bert_rx_fast.spef $(VIEWS)/
+	$(foreach mode,$(VIEW_MODES),$(STAMP) $(FLOW)/views_$(mode).stamp \
+	  --inputs $(FLOW)/eco.stamp flow/views.tcl $(CONSTRAINTS) \
+	  --outputs $(VIEWS)/bert_rx_$(mode).sdc --log $(VIEWS)/bert_rx_$(mode).log \
+	  -- FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/bert_rx_$(mode).sdc \
+	  FLOW_SPEF_DIR=$(VIEWS) FLOW_SDC_OUT=$(VIEWS)/bert_rx_$(mode).sdc $(LAYOUT) flow/views.tcl &&) true
+	$(STAMP) $(FLOW)/views_abstract.stamp --inputs $(FLOW)/eco.stamp flow/views.tcl \
+	  --outputs $(VIEWS)/bert_rx.lef --log $(VIEWS)/bert_rx_abstract.log \
+	  -- FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_LEF=$(VIEWS)/bert_rx.lef $(LAYOUT) flow/views.tcl
+	python3 scripts/check_abstract.py $(VIEWS)/bert_rx.lef
 	@ls -l $(VIEWS)
+
+# The abstract check must fail on a copy of the LEF without its M5 obstructions.
+abstract-selftest: views
+	sed -e '/^  OBS/,/^  END/{/LAYER M5 /d}' $(VIEWS)/bert_rx.lef > $(VIEWS)/abstract_mutant.lef
+	! cmp -s $(VIEWS)/bert_rx.lef $(VIEWS)/abstract_mutant.lef
+	! python3 scripts/check_abstract.py $(VIEWS)/abstract_mutant.lef
+	@echo "abstract-selftest: the check failed on the LEF without M5 obstructions as it should"
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/4_scan.def $(FLOW)/layout/5_place.def
@@ -200,10 +218,13 @@ check-place: place
 # Own checks of the targets that the sign-off command does not measure
 
 CHECKS := build/checks
-CLOCK_DUMPS := $(foreach stage,cts final,$(foreach corner,slow fast,$(CHECKS)/clocks/$(stage)_$(corner).txt))
+ROUTED_CORNERS := slow typical fast
+CLOCK_DUMPS := $(foreach corner,slow fast,$(CHECKS)/clocks/cts_$(corner).txt) \
+  $(foreach corner,$(ROUTED_CORNERS),$(CHECKS)/clocks/final_$(corner).txt)
 
 .PHONY: check-slvt check-slvt-selftest clock-dumps check-clocks check-clocks-selftest phy-table phy-table-selftest \
-  check-scan check-scan-selftest own-checks signoff
+  clock-table clock-table-selftest check-scan check-scan-selftest floorplan-picture layout-picture own-checks \
+  signoff
 
 check-slvt: eco
 	python3 scripts/check_slvt.py $(FLOW)/final/bert_rx.def
@@ -212,13 +233,14 @@ check-slvt-selftest: eco
 	python3 scripts/check_slvt.py $(FLOW)/final/bert_rx.def --selftest $(CHECKS)/slvt
 
 # One corner a session: the clock-tree database with placement estimates, the routed one with its own parasitics.
+# TT takes the SS parasitics, because the kit has one set of extraction rules.
 clock-dumps: eco
 	@mkdir -p $(CHECKS)/clocks
 	$(foreach corner,slow fast,FLOW_INPUT=$(FLOW)/layout/6_cts.odb FLOW_CORNERS=$(corner) \
 	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_DUMP=$(CHECKS)/clocks/cts_$(corner).txt \
 	  $(LAYOUT) flow/clock_dump.tcl > $(CHECKS)/clocks/cts_$(corner).log &&) true
-	$(foreach corner,slow fast,FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CORNERS=$(corner) \
-	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_SPEF=$(FLOW)/final/bert_rx_$(corner).spef \
+	$(foreach corner,$(ROUTED_CORNERS),FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CORNERS=$(corner) \
+	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_SPEF=$(FLOW)/final/bert_rx_$(subst typical,slow,$(corner)).spef \
 	  FLOW_DUMP=$(CHECKS)/clocks/final_$(corner).txt $(LAYOUT) flow/clock_dump.tcl > $(CHECKS)/clocks/final_$(corner).log &&) true
 
 check-clocks: clock-dumps
@@ -233,13 +255,30 @@ phy-table: clock-dumps
 phy-table-selftest: clock-dumps
 	python3 scripts/phy_table.py $(CHECKS)/clocks/final_slow.txt $(CHECKS)/clocks/final_fast.txt --selftest $(CHECKS)/phy
 
+clock-table: clock-dumps
+	python3 scripts/clock_table.py $(foreach corner,$(ROUTED_CORNERS),$(CHECKS)/clocks/final_$(corner).txt) \
+	  --out doc/clock_insertion.rst
+
+clock-table-selftest: clock-dumps
+	python3 scripts/clock_table.py $(foreach corner,$(ROUTED_CORNERS),$(CHECKS)/clocks/final_$(corner).txt) \
+	  --selftest $(CHECKS)/clock_table
+
 check-scan: eco
 	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan
 
 check-scan-selftest: eco
 	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan --selftest
 
-own-checks: check-floorplan check-slvt check-clocks phy-table check-x check-scan
+# The README's small picture of the routed layout, at 0.5 um a pixel
+layout-picture: eco
+	FLOW_INPUT=$(FLOW)/final/bert_rx.def FLOW_PICTURE=doc/bert_rx_layout.png FLOW_PICTURE_RESOLUTION=0.5 \
+	  $(PICTURE) flow/picture.tcl
+
+# Each unit's cells in a colour of their own on the final placement, with the macros named
+floorplan-picture: eco
+	klayout -zz -r flow/floorplan_picture.py -rd def=$(FLOW)/final/bert_rx.def -rd png=doc/bert_rx_floorplan.png
+
+own-checks: check-floorplan check-slvt check-clocks phy-table clock-table check-x check-scan
 
 # Everything from a clean checkout: the layout and views, the whole sign-off, then the own checks.
 # Both parts run even when the first fails, and the target fails if either did.

@@ -1,9 +1,91 @@
 bert_rx integration notes
 =========================
 
-These notes are for the chip that places four bert_rx slices. The ports and registers
-are specified in doc/interface.rst, and the reasons behind the numbers here are in
-doc/plan.rst.
+A tester die carries four bert_rx slices, one for each x4 link of the x16 link under
+test. Each slice is a hard block with its own clock trees, supply mesh and scan chains,
+and the chip reaches it only at its pins. The interface specification gives what is seen
+at the ports and in the registers, and the plan gives the reasons behind the figures
+here.
+
+Outline and tiling
+------------------
+
+The outline is fixed, so that the four slices tile the same way whatever the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 156.978
+     - 251.10
+     - 39,417
+   * - core
+     - 152.658
+     - 246.78
+     - 37,673
+
+The die keeps a margin of 2.16 um around the core, and the pins stand on the die edge.
+The four slices stand in one column along the PHY, slice 0 at the south, each with its
+west edge towards the PHY. Slice k takes the PHY's lanes 4k to 4k + 3 as its lanes 0 to
+3, so the x16 link's lanes run from south to north in the same order as within a slice,
+and the column is 1,004.4 um tall without the gaps between slices.
+
+No two slices abut. Every edge carries pins, so the chip leaves a routing channel
+between neighbours, which takes the trigger outputs of the slice below on its north edge
+and the scan ports of the slice above on its south edge. The east edges face the
+register fabric and the clock sources.
+
+Every slice is placed as drawn, neither mirrored nor rotated. Mirrored north to south,
+a slice would put lane 3 at the south and turn each lane's pin order upside down, with
+``rx_dataN[63]`` southmost, and it would swap the trigger and scan edges. The PHY's pin
+map (section "PHY lanes" below) holds only for a slice as drawn. Mirrored east to west,
+the lanes would face away from the PHY. A rotation would put the pins of each edge on
+layers that run along the edge instead of across it.
+
+The pins of each edge lie in the spans below, measured from the south-west corner of
+the die. They are read from the abstract of the signed-off layout (run 008), and
+the floorplan places them by rule, so they stay where they are while the outline and
+the port list stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (um)
+   * - west
+     - 264, 66 for each lane
+     - M4, M6 (``rx_clkN``)
+     - lane 0 4.62 to 61.40, lane 1 66.30 to 123.13, lane 2 127.98 to 184.81,
+       lane 3 189.66 to 246.49
+   * - east
+     - 119 (AXI4-Lite, ``irq``, clocks and resets)
+     - M4, M6 (clocks)
+     - 88.48 to 162.44, ``core_clk`` at 126.67 and ``cfg_clk`` at 127.31
+   * - north
+     - 17 (``trig_out``, ``trig_event``)
+     - M5
+     - 65.20 to 102.83
+   * - south
+     - 44 (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - M5, M7
+     - 59.24 to 108.75
+
+The chip must keep these keep-outs:
+
+- Nothing of the chip crosses a slice on M1 to M9. The abstract obstructs these layers
+  over the whole outline, because the block routes its signals on M1 to M7 and its
+  supply mesh covers the core on M8 (east to west, every 5.4 um) and M9 (north to
+  south, every 21.6 um).
+- The chip's wires reach a pin from outside the outline, on the pin's own layer, within
+  the spans above. West and east pins take M4 and M6, north and south pins M5 and M7.
+- The chip's supply lands on the block's supply straps described under "Power" and on
+  nothing else of the slice.
 
 Clocks
 ------
@@ -18,28 +100,33 @@ Clocks
    * - ``core_clk``
      - chip PLL
      - 1,125 MHz
-     - root at the middle of the east edge
+     - its edge at the pin in the middle of the east edge
    * - ``cfg_clk``
      - chip clock generator
      - 562.5 MHz
-     - rising edges aligned with every other ``core_clk`` edge, balanced to
-       ``core_clk`` at the block's pins, because paths between the two are timed as
-       synchronous
+     - rising edges aligned with every other ``core_clk`` edge at the block's pins,
+       because paths between the two are timed as synchronous
    * - ``rx_clk0`` to ``rx_clk3``
      - PHY lanes, forwarded
      - 1,000 MHz at 64 GT/s, 500 MHz at 32 GT/s
-     - within 300 ppm and 0.5% down-spread; asynchronous to everything else
+     - within 300 ppm and 0.5% down-spread, with no relation to any other clock
 
-The block's own trees start at these pins. Their insertion delays are given by the
-Liberty views and by the per-lane table that the layout flow writes for the PHY owner.
+The block's own trees start at these pins. The budgets of the AXI4-Lite ports, the
+trigger outputs and the scan ports count from the mean clock arrival at the block's
+registers, so the chip must time the far side of those ports against a clock that
+arrives the block's mean insertion delay after the edge at the pin. The Liberty views
+carry that delay in their arcs. The lane data is the exception, because its window
+counts from the edge of ``rx_clkN`` at the pin.
 
-Resets
-------
+The specification limits the skew across core_clk and cfg_clk together to 80 ps, and
+the block meets it with the two edges aligned at its pins. Any offset that the chip
+leaves between the two edges adds to that skew, so the chip must keep the offset inside
+the window that the last table below gives.
 
-Each clock domain has its own active-low reset, asserted asynchronously and released
-through a synchronizer inside the block. A pulse must cover at least four cycles of its
-domain's clock, and ``core_rst_n`` at least 8 ns. Any reset can be applied alone while
-the other domains run, and the lane clocks may start after their resets are released.
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. include:: clock_insertion.rst
 
 PHY lanes
 ---------
@@ -47,8 +134,9 @@ PHY lanes
 Each lane delivers 64 bits per rising edge of its forwarded clock, bit 0 first in time.
 The data must change between 150 and 450 ps after the rising edge of ``rx_clkN`` at the
 block's pin, which is what the capture flops and their local trees are closed against.
-The lanes enter on the west edge, lane 0 southmost, each in a strip of a quarter of the
-edge. Within a strip the pins run from south to north as follows.
+The table of PHY lane capture timing gives, for each lane at SS and FF, the capture
+slack and skew that remain. The lanes enter on the west edge, lane 0 southmost, each in a strip of a
+quarter of the edge. Within a strip the pins run from south to north as follows.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +153,7 @@ edge. Within a strip the pins run from south to north as follows.
    * - 34
      - ``rx_rst_nN``
      - M4
-   * - 35 to 98
+   * - 35 to 66
      - ``rx_dataN[32]`` to ``rx_dataN[63]``
      - M4
 
@@ -79,27 +167,124 @@ The AXI4-Lite slave and ``irq`` are on the east edge around the middle, with
 ``core_clk``, ``cfg_clk``, ``core_rst_n`` and ``cfg_rst_n``. The block assumes 980 ps
 of input and output delay against ``cfg_clk`` for these ports, for a distant fabric.
 ``trig_out`` and ``trig_event`` leave from flip-flops on ``core_clk`` at the north edge
-and may take 400 ps outside the block. The scan ports (``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out``, 21 chains) are on the south edge and are timed at 100 MHz
-with 3 ns of delay outside.
-
-Scan
-----
-
-Chains 0 to 3 hold the flops of rx lanes 0 to 3, chain 4 those of ``cfg_clk`` and chains
-5 to 20 those of ``core_clk``, so no chain mixes clock domains and no lockup latch is
-needed. In shift mode ``test_mode`` is 1, which bypasses the reset synchronizers, and
-``scan_en`` is driven by the tester. The scan flops have only an inverted output, and
-the chain list written by the layout flow gives each chain's flops in order, from which
-the tester derives the polarity at every position.
+and may take 400 ps outside the block.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, brought in on an M8 and M9 mesh. The
-static drop inside the block is held to 2% of 0.63 V at SS, with the SRAM powers that
-the specification assumes. That limit is the block's own share: the chip's grid adds
-its drop from the bumps to the block's pins, so the chip budget must allow for both.
+The block has one supply pair, VDD and VSS. Its mesh on M8 and M9 covers the core, and
+its pins are the M9 straps of that mesh, seven of each net, 1.6 um wide and running the
+full height of the core. The chip's grid must connect to every
+one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 strap centres, from the west edge of the die (um)
+   * - VSS
+     - 9.36, 30.96, 52.56, 74.16, 95.76, 117.36, 138.96
+   * - VDD
+     - 12.56, 34.16, 55.76, 77.36, 98.96, 120.56, 142.16
+
+The specification limits the static drop to 2% per rail at SS, 12.6 mV at 0.63 V. The
+drops of the chip's grid and of the block's add, so that limit is shared between the two
+levels. The whole sign-off of the released layout (run 008) measured the block's own drop from ideal
+supplies at its M9 straps, with the SRAM powers that the specification assumes (4 mW for
+each 256x64, 6 mW for each 256x128 and 3 mW for each 64x64 macro), so the block's
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - limit for the whole drop per rail at SS
+     - 12.6 mV (2%)
+   * - block's drop, VDD, run 008
+     - 7.32 mV (1.16%), at an SRAM clock buffer in the west band
+   * - block's drop, VSS, run 008
+     - 6.97 mV (1.11%), at an SRAM clock buffer in the west band
+   * - left for the chip's grid up to the M9 straps, worst rail
+     - 5.3 mV (0.84%)
+   * - power of one slice at the workload, SS, run 008
+     - 139.1 mW, about 221 mA at 0.63 V
+
+So the chip's grid may drop at most 5.3 mV from the bumps to the straps of each slice
+while the four slices together draw about 0.88 A. A layout change of the block moves
+its share, and the figures here hold for the layout of run 008.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released
+through a synchronizer inside the block. The interface specification, section
+"Resets", states what each reset does at the ports and in the registers. The chip must
+meet the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Shortest pulse
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 cycles of ``core_clk`` and at least 8 ns
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 4 cycles of ``cfg_clk``
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - ``rx_clk0`` to ``rx_clk3``
+     - 4 cycles of the lane clock
+
+A reset may be asserted at any time, with no timing relation to any clock, because the
+block resynchronizes its release. The domain's clock must run during the pulse. A core
+reset lasts at least 8 ns, four cycles of a 500 MHz lane clock, so that every lane sees
+it too. Any reset can be applied alone while the other domains run, and a lane clock
+may start after every reset has ended. In shift mode ``test_mode`` bypasses the
+synchronizers, so the tester must hold every reset steady while it shifts.
+
+Scan
+----
+
+The block has 21 scan chains, and no chain mixes clock domains, so no lockup latch is
+needed. The chain ports stand on the south edge, each chain's input beside its output.
+The chain lengths are those of the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops in each chain
+   * - 0 to 3
+     - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+     - ``rx_clk0`` to ``rx_clk3``
+     - 105
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - 280
+   * - 5 to 20
+     - ``scan_in[5]`` to ``scan_in[20]``, ``scan_out[5]`` to ``scan_out[20]``
+     - ``core_clk``
+     - 633 or 634
+
+In shift mode ``test_mode`` is held at 1 for the whole scan session and every clock
+runs at 100 MHz. ``scan_en`` is driven by the tester and may take 3 ns outside the block,
+and each chain port leaves 30% of its clock's period, 3 ns, to the tester's side. Both
+count from the mean clock arrival at the registers of the chain's domain. Because the
+shift mode leaves ``scan_en`` free, it also times the capture cycle at 100 MHz, and a
+faster capture is not timed. In functional operation ``scan_en`` and ``test_mode`` are
+0.
+
+The scan flops have only an inverted output, so the value in a chain alternates in
+polarity from flop to flop. A chain of odd length ends on an inverter, so every chain
+as a whole is non-inverting. The chain list written by the layout flow's clock-tree
+stage gives each chain's flops in order, from which the tester derives the polarity at
+every position.
 
 Views
 -----

@@ -121,8 +121,9 @@ bit 0 then 1 for a data block of 128 bits, first bit 1 then 0 for an ordered-set
 A data block's 16 bytes form two lane words, bytes 0 to 7 and 8 to 15. An ordered-set
 block whose first byte is 0xAA is a SKP ordered set of 8 to 24 bytes, and its length
 follows from the position of SKP_END (byte 4, 8, 12, 16 or 20). Any other ordered-set
-block is 16 bytes long and is removed without effect. A flit of 64 bytes on each lane
-takes four data blocks.
+block is 16 bytes long and is removed from the data. The block-lock search still reads
+its bits, so a SKP end pattern inside it counts as a candidate offset (see "Block lock").
+A flit of 64 bytes on each lane takes four data blocks.
 
 Lock and alignment
 ------------------
@@ -457,6 +458,12 @@ chains and core_clk chains of at most about 700 flops each, 21 in all, sixteen o
 them on core_clk, whose domain has about 10,500 flops. Clock gates are
 ``clock_gate`` wrappers around the kit's ICG with SE on scan_en.
 
+The chains are stitched by location after global placement. Once the clock trees are
+built, each chain takes its flops leaf by leaf, because a bare link from one flop's
+output to the next flop's scan input has only 13 to 15 ps of hold slack at FF and a
+link between two leaves sees their skew on top. That left 619 links between leaves and
+cut the hold buffers on scan links from 4,371 to 236.
+
 Clocks and capture timing
 -------------------------
 
@@ -505,7 +512,10 @@ sinks are about 240 um away. An RVT tree over that distance is estimated at abou
 380 ps (BUFx12 at SS, 47 ps in RVT against 37 ps in LVT), so flops and clock buffers
 are LVT. We target 300 ps insertion and 60 ps skew at SS across both clocks, against
 the limits of 350 ps and 80 ps. Clock cells count in the SLVT share like any other
-cell. SRAM clock pins hang on the register tree, not on a separate macro tree. Each
+cell. SRAM clock pins hang on the register tree, not on a separate macro tree, each
+through a buffer of its own two levels above its nearest leaf (on the clock port for
+the lane FIFOs), because every macro input needs 50 ps of hold and a macro clock later
+than its flops' would need hold buffers on every data bit. Each
 rx_clkN gets a small local tree in its strip, with insertion to the capture flops
 below about 110 ps at SS.
 
@@ -520,7 +530,7 @@ about 153 um wide and 245 um tall.
 For the frozen RTL (HISTOGRAM_BINS 13), synthesized with the flow's constraints of run
 004 (50,700 cells), the cells with scan flops take 8,017 um2 and the macros 10,065 um2,
 so 48% gives the outline below. The die keeps a 2.16 um margin around the core. Chip
-integration places four slices side by side on this outline, so the floorplan script
+integration places four slices in one column on this outline, so the floorplan script
 takes it as fixed figures, and the floorplan check fails when the synthesized netlist
 fills the core to more than half a percent away from 48%.
 
@@ -567,6 +577,15 @@ the east edge stays free of macros for the AXI, clock and reset pins, and the re
 file sits there. A wire can cross a macro only on M5 to M7. Every macro pin edge gets a
 channel of at least 8 um for hold buffers, and narrow channels get soft placement
 blockages.
+
+.. image:: bert_rx_floorplan.png
+   :alt: placed cells of bert_rx coloured by unit, with the 15 SRAM macros named
+
+The picture shows the placement of the signed-off layout (run 008), with each
+unit's cells in a colour of their own and the clock tree and repair buffers in grey.
+The data flows from the lane strips on the west edge through the deskew join and the
+checker in the centre to the reference and log SRAMs in the east, and the AXI
+registers sit in the middle of the east edge.
 
 Power
 -----

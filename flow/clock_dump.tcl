@@ -36,6 +36,20 @@ foreach lane {0 1 2 3} {
   }
 }
 
+# SRAM clock pins by clock
+# The timer lists no lane FIFO write clock among the register clock pins, so every macro clock pin is
+# found from the macros and the clock that reaches it.
+set sram_pins {}
+foreach master $macros {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      foreach clock [get_property $pin clocks] {
+        dict lappend sram_pins [get_full_name $clock] $pin
+      }
+    }
+  }
+}
+
 # sinks
 # Clock gates are no sinks, because the tree reaches them early on purpose.
 puts $dump "# sink CLOCK GROUP PIN MIDDLE_PS LATE_PS"
@@ -45,18 +59,22 @@ foreach clock {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] || $master in $macros} {
       continue
     }
-    if {$master in $macros} {
-      set group sram
-    } elseif {[dict exists $capture [get_full_name $cell]]} {
+    if {[dict exists $capture [get_full_name $cell]]} {
       set group capture
     } else {
       set group register
     }
     lappend sinks $clock $pin
     lappend groups $group
+  }
+  if {[dict exists $sram_pins $clock]} {
+    foreach pin [dict get $sram_pins $clock] {
+      lappend sinks $clock $pin
+      lappend groups sram
+    }
   }
   foreach group $groups {clock pin} $sinks pair [clock_arrivals $sinks $corner] {
     puts $dump [format "sink %s %s %s %.2f %.2f" $clock $group [get_full_name $pin] {*}$pair]

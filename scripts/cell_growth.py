@@ -138,9 +138,11 @@ def main():
         holds[min(groups) if len(groups) == 1 else ("both" if len({mode for mode, _ in groups}) > 1
                                                    else min(groups)[0], "several groups")] += 1
 
-    print(f"synthesized netlist: {len(synthesized)} cells")
-    print(f"routed netlist: {len(routed)} cells, of which {kept} kept their synthesized name")
-    print(f"  synthesis cells renamed or removed: {len(synthesized) - kept}")
+    macros = sum(1 for master, _ in routed.values() if master.startswith("fake"))
+    synthesized_cells = len(synthesized) - macros
+    print(f"synthesized netlist: {synthesized_cells} standard cells and {macros} macros")
+    print(f"routed netlist: {len(routed) - macros} standard cells, of which {kept - macros} kept their synthesized name")
+    print(f"  synthesis cells renamed or removed: {synthesized_cells - kept + macros}")
     for kind, _ in ADDED:
         print(f"  {kind}: {kinds[kind]}")
     print(f"  other cells not in the synthesized netlist: {kinds['synthesis'] - kept}")

@@ -11,7 +11,7 @@ from pathlib import Path
 INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
 TARGETS = {"core": (300.0, 60.0), "rx": (110.0, 50.0)}
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
 LANES = 4
 CAPTURE_FLOPS = 64
 # 11 SRAMs on core_clk and the read clocks of the 4 lane FIFOs
@@ -52,7 +52,7 @@ def read_dump(path):
     if "end" not in header:
         raise DumpError(f"{path}: cut short, no end line")
     if header["corner"] not in CORNERS:
-        raise DumpError(f"{path}: corner {header['corner']} is neither of {', '.join(CORNERS)}")
+        raise DumpError(f"{path}: corner {header['corner']} is none of {', '.join(CORNERS)}")
     return header, sinks, lanes
 
 
@@ -141,8 +141,12 @@ def damage(source, target, clock, group, added, every=False):
 
 
 def selftest(source, folder):
-    """Each damaged copy of one dump must fail."""
+    """Each damaged copy of one dump must fail, and the dump itself must pass."""
     folder.mkdir(parents=True, exist_ok=True)
+    # A dump that fails already would let every damaged copy fail for the wrong reason.
+    if not judge([source]):
+        print("FAIL selftest: the undamaged dump fails already, so its damaged copies would show nothing")
+        return False
     cases = {
         "core_skew": lambda target: damage(source, target, "core_clk", "register", 100.0),
         "cfg_late": lambda target: damage(source, target, "cfg_clk", "register", 200.0),
