@@ -93,3 +93,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0
      - 19,368
      - 50,685 / 65,725
+   * - :doc:`007 <007-hold-buffer-causes>`, chains by clock leaf, SRAM clocks earlier, hold margin 8 ps, whole sign-off
+     - routed, GDS, views, whole sign-off (SIGNOFF PASS)
+     - 53.9 (sign-off)
+     - 0.0
+     - 6.9 (FF), both modes
+     - 0
+     - 0
+     - 18,688
+     - 50,685 / 57,396

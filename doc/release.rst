@@ -1,0 +1,70 @@
+bert_rx release 1.0
+===================
+
+Release 1.0 is the signed-off bert_rx block, the receive-side error detector of one
+four-lane slice of the PCIe 6.0 bit-error-rate tester, in ASAP7 at 1,125 MHz. The RTL is
+the one frozen at commit 3cf4e25, with HISTOGRAM_BINS at 13. The layout holds 57,396
+standard cells and the 15 SRAM macros on a die of 156.978 x 251.10 um.
+
+Contents
+--------
+
+- RTL of every unit and its wrappers (rtl/), with the specification (the plan), the
+  interface specification and the review table in doc/.
+- The Python reference model, the case generator with its generated cases, the
+  top-level bench with twelve runs, the unit benches and the unknown-output bench.
+- Constraints of the modes ``func`` and ``shift``, and the flow's own.
+- Synthesis, floorplan, supply grid, scan, placement, clock tree, routing, ECO and GDS
+  scripts, driven by make, and the sign-off configuration with the locked limits.
+- The project's own checks of utilization and outline, SLVT share, clock insertion and
+  skew, the PHY lane table, unknown outputs after reset and the scan flush.
+
+Hand-off views
+--------------
+
+``make views`` builds them from a checkout into build/flow/views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - bert_rx.gds, with the SRAM macros as empty cells of their own name
+   * - abstract
+     - bert_rx.lef, VDD and VSS pins on the M9 straps, obstructions on M1 to M9
+   * - timing models
+     - bert_rx_slow.lib, bert_rx_typical.lib, bert_rx_fast.lib, each written with only
+       its own corner loaded and without port driving cells
+   * - netlist
+     - bert_rx.v
+   * - parasitics
+     - bert_rx_slow.spef, bert_rx_typical.spef, bert_rx_fast.spef (one set of extraction
+       rules, so the three hold the same wires)
+   * - constraints
+     - bert_rx_func.sdc, bert_rx_shift.sdc
+
+The integration notes give the outline and tiling, pin spans, keep-outs, clock
+insertion at SS, TT and FF, the share of the IR drop, resets and scan. The PHY lane
+table gives each lane's capture slack, skew, insertion and data window.
+
+Estimated or unchecked
+----------------------
+
+- The SRAM macros have typical-only views, derated by 10% at SS and FF. Every timing,
+  power and IR figure through a macro is an estimate.
+- Power comes from the workload run without cell delays, so glitch power is left out.
+- The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells'
+  pins and took the SRAM macros as black boxes with their LEF pins.
+- The equivalence of the placed netlist with the RTL holds with scan_en at 0. The scan
+  path itself is checked by the scan flush simulation.
+- Four mutants of the sign-off's draw survive. Mutants 90, 97 and 100 change no
+  register; mutant 9 shortens a lane's recovery by up to six core cycles, which no check
+  from the ports can see, since the specification bounds recovery only from above.
+- The timing models carry the block's on-chip variation in their checks but not in
+  their delay arcs, and the model writer leaves out path exceptions given with
+  ``-through`` or ``-to``.
+- The locked limits hold the lane port budgets against the pin only in mode ``func``. In
+  mode ``shift`` the project's configuration holds them against the mean clock arrival.
+- The tiling of four slices in one column along the PHY is the block's proposal to chip
+  integration.

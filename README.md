@@ -10,50 +10,55 @@ ASAP7 block with 15 SRAM macros and about 50,000 cells.
 
 ![bert_rx routed](doc/bert_rx_layout.png)
 
-The picture is the routed layout of the run below, drawn by flow/picture.tcl at 0.5 um a
-pixel without the supply straps.
+The picture is the routed layout of run 007, drawn by flow/picture.tcl at 0.5 um a pixel
+without the supply straps (`make layout-picture`).
 
-**The design is not signed off.** The last whole sign-off run (run 006) passed every
-item of every check; it printed SIGNOFF FAIL only because the one pending row it carried,
-for a clock slew that the run found fixed, had nothing left under it. That row is
-removed, and no item is open, but no whole run has yet printed SIGNOFF PASS. The RTL is
-frozen at commit `3cf4e25`. The figures below come from the layout of commit `952e94b`
-and its whole sign-off run, unless the row says otherwise.
+**Sign-off status.** The whole sign-off of run 007 printed SIGNOFF PASS on the routed
+layout of commit `99d0573`, and every own check passed on that layout. Later commits
+rebuild that layout byte for byte (the flow ran twice, once in a fresh clone, with the
+same DEF, netlist and SPEF). Release 1.0 needs `make signoff` from a clean checkout and
+`signoff run signoff/bert_rx.toml --release` to pass at its commit; those runs are
+recorded as runs 008 and 009. The RTL is frozen at commit `3cf4e25`. The figures below
+come from run 007 unless the row says otherwise.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cells after synthesis (HISTOGRAM_BINS 13) | planned 50,000, at most 100,000 | 50,685 | sign-off `size` |
-| Setup at SS after placement, core_clk (run 003) | WNS at least -44 ps | +32.3 ps | flow report, placement |
-| Setup and hold, routed, func, SS and FF | no negative slack | met (worst setup +39.6 ps SS, hold +12.7 ps FF, flow's own timing) | flow report, final |
-| Setup and hold, sign-off, both modes, SS, TT, FF | no negative slack | met: setup +54.1 ps (func SS), hold +11.6 ps (FF) | sign-off `slack` |
-| Starting utilization, outline | 48%, 1.6:1, long edge west | 48.0%, die 156.98 x 251.10 um | floorplan check |
+| Setup and hold, routed, flow's own timing | no negative slack | setup +44.2 ps (SS), hold +7.3 ps (FF) | flow report, ECO stage |
+| Setup and hold, sign-off, both modes, SS, TT, FF | no negative slack | setup +53.9 ps (func SS), hold +6.9 ps (FF) | sign-off `slack` |
+| Starting utilization, outline | 48%, 1.6:1, long edge west; die at most 39,418 um2 | 48.00%, die 156.978 x 251.10 um (39,417 um2) | floorplan check, sign-off `goals` |
 | Cycles per flit (bench) | at most 8.0 | 8.00 | bench runs workload, nrz |
-| Trigger latency (bench, worst run) | at most 17 core cycles | 15.32 worst, 13.02 in the workload | sign-off `bench`, goal |
-| core_clk and cfg_clk insertion, skew (routed, SS, run 005) | 350 ps, 80 ps | 285.4 ps, 45.4 ps | scripts/check_clocks.py |
-| rx_clk insertion, capture skew (routed, SS, run 005) | 350 ps, 80 ps | at most 100.1 ps, at most 13.0 ps | scripts/check_clocks.py |
-| Per-lane capture slack (run 005) | within budget | all four lanes, SS and FF | doc/phy_lanes.rst |
-| SLVT share of cells (run 005) | at most 35% | 5.12% | scripts/check_slvt.py |
-| Static IR drop per rail (SS) | at most 2% | 1.19% | sign-off `ir` |
-| Coverage of lines and branches | at least 90% | 97.9%, 97.5% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants` |
+| Trigger latency (bench, worst run) | at most 17 core cycles | 15.23 worst (nrz), 13.02 in the workload (bench of commit `9b37939`) | bench |
+| core_clk and cfg_clk insertion, skew (routed, SS, SRAM clock pins included) | 350 ps, 80 ps | 267.7 ps, 41.3 ps | scripts/check_clocks.py |
+| rx_clk insertion, capture skew (routed, SS) | 350 ps, 80 ps | at most 100.2 ps, at most 1.5 ps | scripts/check_clocks.py |
+| Per-lane capture slack, skew and insertion, SS and FF | within budget | all four lanes | doc/phy_lanes.rst |
+| SLVT share of cells | at most 35% | 5.79% | scripts/check_slvt.py |
+| Static IR drop per rail (SS) | at most 2% | 1.16% (VDD), 1.11% (VSS) | sign-off `ir` |
+| Coverage of lines and branches | at least 90% | 98.2%, 97.9% (commit `9b37939`) | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (commit `9b37939`) | sign-off `mutants` |
+| Placed cells after routing | | 57,396 | sign-off `placement` |
 
-All timing through the SRAM macros rests on their typical-only views and is an estimate.
+All timing, power and IR figures through the SRAM macros rest on their typical-only
+views and are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the full RTL, its reference model and
-bench (12 runs passing in both simulators, coverage and mutants), the constraints by
-mode, synthesis at the planned size, the floorplan, grid, scan, clock trees, routing and
-GDS, the ECO stage, the hand-off views, and every check of the whole sign-off on the
-routed layout of run 006. The own checks of SLVT share, clock trees, the PHY lane table,
-unknown outputs after reset and the scan flush passed on the layout of run 005; they
-have not been run on run 006's layout, whose only change is the SRAM clock buffers.
+bench (12 runs), the constraints by mode, synthesis at the planned size, the floorplan
+on the agreed outline, grid, scan, clock trees, routing and GDS, the ECO stage, the
+hand-off views with their integration notes, the whole sign-off of the routed layout
+(run 007, SIGNOFF PASS) and the own checks on that layout. The growth from synthesis to
+routing is broken down in runs/007; hold buffers fell from 10,569 to 2,070.
 
-Open: a whole sign-off run that prints SIGNOFF PASS on this layout with no pending row,
-and the own checks on the same layout. The SRAM timing views are typical only, so every
-figure through a macro is an estimate.
+Open: the release runs at one commit from a clean checkout (runs 008 and 009). Known
+weaknesses, none of which fails a check: the SRAM views are typical only; the placed
+netlist's equivalence is proved with scan_en at 0; mutant 9 shortens a lane's recovery
+in a way no check from the ports can see, and mutants 90, 97 and 100 change no register
+but stay survivors in the check's own count; the locked limits give the lane budgets
+against the pin only in mode `func`. doc/release.rst lists what is estimated or
+unchecked.
 
 ## Building and testing
 
@@ -85,6 +90,6 @@ with their versions and the steps they run. Every build result is made under `bu
 | flow/ | layout scripts by stage |
 | tools/ | tool-specific command lines and scripts |
 | scripts/ | checks and build scripts |
-| signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | plan (the specification), interface, integration notes, design review, PHY lane table |
+| signoff/ | sign-off configuration and locked limits; a pending list only while an item is open |
+| doc/ | plan (the specification), interface, integration notes, clock insertion and PHY lane tables, design review, release note |
 | runs/ | run table and run records |
