@@ -47,7 +47,7 @@ the lanes would face away from the PHY. A rotation would put the pins of each ed
 layers that run along the edge instead of across it.
 
 The pins of each edge lie in the spans below, measured from the south-west corner of
-the die. They are read from the abstract of the signed-off layout (run 008), and
+the die. They are read from the abstract of the signed-off layout (run 009), and
 the floorplan places them by rule, so they stay where they are while the outline and
 the port list stay.
 
@@ -189,10 +189,10 @@ one of them.
 
 The specification limits the static drop to 2% per rail at SS, 12.6 mV at 0.63 V. The
 drops of the chip's grid and of the block's add, so that limit is shared between the two
-levels. The whole sign-off of the released layout (run 008) measured the block's own drop from ideal
-supplies at its M9 straps, with the SRAM powers that the specification assumes (4 mW for
-each 256x64, 6 mW for each 256x128 and 3 mW for each 64x64 macro), so the block's
-figures are estimates.
+levels. The whole sign-off of the released layout (run 009) measured the block's own
+drop from ideal supplies at its M9 straps, with the SRAM powers that the specification
+assumes (4 mW for each 256x64, 6 mW for each 256x128 and 3 mW for each 64x64 macro), so
+the block's figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +201,18 @@ figures are estimates.
      - Value
    * - limit for the whole drop per rail at SS
      - 12.6 mV (2%)
-   * - block's drop, VDD, run 008
+   * - block's drop, VDD, run 009
      - 7.32 mV (1.16%), at an SRAM clock buffer in the west band
-   * - block's drop, VSS, run 008
+   * - block's drop, VSS, run 009
      - 6.97 mV (1.11%), at an SRAM clock buffer in the west band
    * - left for the chip's grid up to the M9 straps, worst rail
      - 5.3 mV (0.84%)
-   * - power of one slice at the workload, SS, run 008
+   * - power of one slice at the workload, SS, run 009
      - 139.1 mW, about 221 mA at 0.63 V
 
 So the chip's grid may drop at most 5.3 mV from the bumps to the straps of each slice
 while the four slices together draw about 0.88 A. A layout change of the block moves
-its share, and the figures here hold for the layout of run 008.
+its share, and the figures here hold for the layout of run 009.
 
 Resets
 ------

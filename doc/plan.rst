@@ -581,7 +581,7 @@ blockages.
 .. image:: bert_rx_floorplan.png
    :alt: placed cells of bert_rx coloured by unit, with the 15 SRAM macros named
 
-The picture shows the placement of the signed-off layout (run 008), with each
+The picture shows the placement of the signed-off layout (run 009), with each
 unit's cells in a colour of their own and the clock tree and repair buffers in grey.
 The data flows from the lane strips on the west edge through the deskew join and the
 checker in the centre to the reference and log SRAMs in the east, and the AXI

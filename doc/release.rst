@@ -4,7 +4,10 @@ bert_rx release 1.0
 Release 1.0 is the signed-off bert_rx block, the receive-side error detector of one
 four-lane slice of the PCIe 6.0 bit-error-rate tester, in ASAP7 at 1,125 MHz. The RTL is
 the one frozen at commit 3cf4e25, with HISTOGRAM_BINS at 13. The layout holds 57,396
-standard cells and the 15 SRAM macros on a die of 156.978 x 251.10 um.
+standard cells and the 15 SRAM macros on a die of 156.978 x 251.10 um. Release 1.0 is
+commit 8cfa969: from a clean checkout of it, ``make signoff`` printed SIGNOFF PASS with
+every own check passing (run 009), and the sign-off with the release bars passed with
+nothing open (run 010).
 
 Contents
 --------
@@ -51,7 +54,7 @@ table gives each lane's capture slack, skew, insertion and data window.
 Estimated or unchecked
 ----------------------
 
-- The SRAM macros have typical-only views, derated by 10% at SS and FF. Every timing,
+- The SRAM macros have typical-only views, derated by 10% at every corner. Every timing,
   power and IR figure through a macro is an estimate.
 - Power comes from the workload run without cell delays, so glitch power is left out.
 - The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells'

@@ -102,3 +102,30 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0
      - 18,688
      - 50,685 / 57,396
+   * - :doc:`008 <008-release-runs>`, make signoff from a clean clone outside the project's folder
+     - synthesis to views, whole sign-off (SIGNOFF PASS, lock not applicable), own checks
+     - 53.9 (sign-off)
+     - 0.0
+     - 6.9 (FF), both modes
+     - 0
+     - 0
+     - 18,688
+     - 50,685 / 57,396
+   * - :doc:`009 <008-release-runs>`, make signoff from a clean clone of release 1.0
+     - synthesis to views, whole sign-off (SIGNOFF PASS), own checks
+     - 53.9 (sign-off)
+     - 0.0
+     - 6.9 (FF), both modes
+     - 0
+     - 0
+     - 18,688
+     - 50,685 / 57,396
+   * - :doc:`010 <008-release-runs>`, release bars on run 009's build
+     - whole sign-off with ``--release`` (SIGNOFF PASS, nothing open)
+     - 53.9 (sign-off)
+     - 0.0
+     - 6.9 (FF), both modes
+     - 0
+     - 0
+     - 18,688
+     - 50,685 / 57,396
