@@ -17,10 +17,10 @@ pixel without the supply straps (`make layout-picture`).
 commit, `make signoff` rebuilt the block from synthesis to GDS and the hand-off views,
 the whole sign-off printed SIGNOFF PASS and every own check passed (run 009), and
 `signoff run signoff/bert_rx.toml --release` passed with nothing open (run 010). The
-commit after it adds only these records, this README and the tables' headers. The RTL
-is frozen at commit `3cf4e25`. Every figure below comes from runs 009 and 010 on the
-layout of commit `8cfa969`, which the flow rebuilds byte for byte. doc/release.rst says
-what the release holds.
+commit after it adds only these records, this README, the tables' headers and the
+documents' references to these runs. The RTL is frozen at commit `3cf4e25`. Every
+figure below comes from runs 009 and 010 on the layout of commit `8cfa969`, which the
+flow rebuilds byte for byte. doc/release.rst says what the release holds.
 
 ## Targets and results
 
