@@ -342,8 +342,20 @@ the log. A record at or above LOG_COUNT reads as whatever the SRAM holds.
      - non-zero syndrome in FEC codeword 0, 1 and 2
    * - 308:304
      - reference flit index
-   * - 319:309
+   * - 312:309
+     - ERRORED_LANES, from release 1.1: bit ``309 + l`` is set when any bitmap bit ``i``
+       with ``i mod 4 = l`` is set, that is, when lane ``l`` carried at least one errored
+       byte of the flit. Release 1.0 writes 0 here.
+   * - 319:313
      - 0
+
+ERRORED_LANES is the byte-error bitmap folded by lane, in both encodings, because byte
+``i`` of a flit is always carried on lane ``i mod 4``. For example, a flit whose only
+errored bytes are 2 and 130 has bitmap bits 2 and 130 set and ERRORED_LANES 0b0100, and
+one with errored bytes 0, 5 and 255 has ERRORED_LANES 0b1011. A read of word 0 and then
+word 9 gives the bit-error count, CRC and FEC status, reference index and errored lanes
+of one record. Nothing else at the ports or in the registers differs between releases
+1.0 and 1.1.
 
 Trigger events
 --------------
