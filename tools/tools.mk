@@ -19,6 +19,7 @@ SIGNOFF_SDC := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.t
 
 SYNTH = $(GATESYN) tools/synth.tcl flat $(FLOW)/synth $(SIGNOFF_SDC) $(SOURCES)
 SYNTH_UNITS = $(GATESYN) tools/synth.tcl units $(FLOW)/synth $(SIGNOFF_SDC) $(SOURCES)
+ECO_SYNTH = $(GATESYN) tools/synth.tcl flat $(ECO_FLOW)/synth $(SIGNOFF_SDC) $(ECO_SOURCES)
 LAYOUT = $(LAYPNR) -threads $(TOOL_THREADS) -exit -no_splash
 LAYOUT_PLACE = $(LAYPNR) -threads $(PLACE_THREADS) -exit -no_splash
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
@@ -80,13 +81,13 @@ unit:
 
 # Four-state check that no control output is unknown after reset, on the RTL in folder $(1)
 .PHONY: check-x check-x-selftest
-XCHECK_BUILD := build/checks/xcheck
+XCHECK_BUILD = $(CHECKS)/xcheck
 XCHECK_SIM = poppy sim $(1)/bert_rx_pkg.sv $(1)/bert_rx.sv -y $(1) -y tb/models +libext+.sv+.v tb/xcheck_tb.sv \
   $(KIT_CELL_MODELS) --top xcheck_tb --timescale 1ps/100fs --threads 1 --build-threads 4 --cache $(XCHECK_BUILD)/sim_cache
 
 check-x:
 	@mkdir -p $(XCHECK_BUILD)
-	$(call XCHECK_SIM,rtl) > $(XCHECK_BUILD)/rtl.log 2>&1 || { cat $(XCHECK_BUILD)/rtl.log; exit 1; }
+	$(call XCHECK_SIM,$(CHECK_RTL)) > $(XCHECK_BUILD)/rtl.log 2>&1 || { cat $(XCHECK_BUILD)/rtl.log; exit 1; }
 	grep '^XCHECK PASS' $(XCHECK_BUILD)/rtl.log
 
 # The check must fail on a copy of the RTL in which the write response valid flop has lost its reset.
