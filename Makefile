@@ -162,7 +162,7 @@ abstract-selftest: views
 	@echo "abstract-selftest: the check failed on the LEF without M5 obstructions as it should"
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/4_scan.def $(FLOW)/layout/5_place.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW)/layout/4_scan.def $(FLOORPLAN_PLACED)
 
 # The check must fail on a copy of the placed design with the capture SRAMs turned to face east and
 # rx_clk0 moved to the south edge, on one with a flop cut out of its scan chain, on a floorplan without the
@@ -186,7 +186,7 @@ check-floorplan-selftest: place
 
 # Verification and integration
 
-.PHONY: ci bench cases cases-check signoff-ci signoff-early
+.PHONY: ci bench cases cases-check signoff-ci signoff-ci-1-1 eco-check-x signoff-early
 
 ci:
 	python3 scripts/ci.py
@@ -203,8 +203,16 @@ cases-check:
 	python3 tests/gen_cases.py --out build/cases
 	diff -r --exclude README.rst tests/cases build/cases
 
+# Release 1.0's mutants and coverage cannot change, since its RTL and bench are frozen, so CI runs those
+# two checks on release 1.1, whose bench holds all of 1.0's.
 signoff-ci:
-	signoff run signoff/bert_rx.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci
+	signoff run signoff/bert_rx.toml --only lock,design,bench -j 4 --out build/signoff/ci
+
+signoff-ci-1-1: eco-source
+	signoff run signoff/bert_rx_1_1.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_1
+
+eco-check-x: eco-source
+	$(MAKE) check-x CHECKS=$(ECO_CHECKS) CHECK_RTL=$(ECO_SOURCE)/rtl
 
 signoff-early: place
 	signoff run signoff/bert_rx.toml --early $(FLOW)/layout/5_place.def -j 4 --out build/signoff/early
@@ -215,9 +223,17 @@ check-place: place
 	FLOW_INPUT=$(FLOW)/layout/5_place.odb $(LAYOUT) flow/check_place.tcl > $(FLOW)/layout/check_place.log 2>&1 || true
 	python3 scripts/check_place_log.py $(FLOW)/layout/check_place.log
 
-# Own checks of the targets that the sign-off command does not measure
+# Own checks of the targets that the sign-off command does not measure. They judge release 1.0's layout
+# unless the variables below name another; the clock tree and the scan chains are 1.0's in every release.
 
 CHECKS := build/checks
+LAYOUT_DIR := $(FLOW)
+CHECK_RTL := rtl
+FLOORPLAN_PLACED := $(FLOW)/layout/5_place.def
+PHY_TABLE := doc/phy_lanes.rst
+CLOCK_TABLE := doc/clock_insertion.rst
+LAYOUT_SOURCES := rtl constraints tools/synth.tcl $(addprefix flow/,setup.tcl floorplan.tcl pdn.tcl scan.tcl \
+  global_place.tcl stitch.tcl place.tcl cts.tcl global_route.tcl route.tcl final.tcl eco.tcl report.tcl)
 ROUTED_CORNERS := slow typical fast
 CLOCK_DUMPS := $(foreach corner,slow fast,$(CHECKS)/clocks/cts_$(corner).txt) \
   $(foreach corner,$(ROUTED_CORNERS),$(CHECKS)/clocks/final_$(corner).txt)
@@ -227,10 +243,10 @@ CLOCK_DUMPS := $(foreach corner,slow fast,$(CHECKS)/clocks/cts_$(corner).txt) \
   signoff
 
 check-slvt: eco
-	python3 scripts/check_slvt.py $(FLOW)/final/bert_rx.def
+	python3 scripts/check_slvt.py $(LAYOUT_DIR)/final/bert_rx.def
 
 check-slvt-selftest: eco
-	python3 scripts/check_slvt.py $(FLOW)/final/bert_rx.def --selftest $(CHECKS)/slvt
+	python3 scripts/check_slvt.py $(LAYOUT_DIR)/final/bert_rx.def --selftest $(CHECKS)/slvt
 
 # One corner a session: the clock-tree database with placement estimates, the routed one with its own parasitics.
 # TT takes the SS parasitics, because the kit has one set of extraction rules.
@@ -239,8 +255,8 @@ clock-dumps: eco
 	$(foreach corner,slow fast,FLOW_INPUT=$(FLOW)/layout/6_cts.odb FLOW_CORNERS=$(corner) \
 	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_DUMP=$(CHECKS)/clocks/cts_$(corner).txt \
 	  $(LAYOUT) flow/clock_dump.tcl > $(CHECKS)/clocks/cts_$(corner).log &&) true
-	$(foreach corner,$(ROUTED_CORNERS),FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CORNERS=$(corner) \
-	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_SPEF=$(FLOW)/final/bert_rx_$(subst typical,slow,$(corner)).spef \
+	$(foreach corner,$(ROUTED_CORNERS),FLOW_INPUT=$(LAYOUT_DIR)/final/bert_rx.odb FLOW_CORNERS=$(corner) \
+	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_SPEF=$(LAYOUT_DIR)/final/bert_rx_$(subst typical,slow,$(corner)).spef \
 	  FLOW_DUMP=$(CHECKS)/clocks/final_$(corner).txt $(LAYOUT) flow/clock_dump.tcl > $(CHECKS)/clocks/final_$(corner).log &&) true
 
 check-clocks: clock-dumps
@@ -250,24 +266,26 @@ check-clocks-selftest: clock-dumps
 	python3 scripts/check_clocks.py $(CHECKS)/clocks/final_slow.txt --selftest $(CHECKS)/clocks/selftest
 
 phy-table: clock-dumps
-	python3 scripts/phy_table.py $(CHECKS)/clocks/final_slow.txt $(CHECKS)/clocks/final_fast.txt --out doc/phy_lanes.rst
+	python3 scripts/phy_table.py $(CHECKS)/clocks/final_slow.txt $(CHECKS)/clocks/final_fast.txt --out $(PHY_TABLE) \
+	  --sources $(LAYOUT_SOURCES)
 
 phy-table-selftest: clock-dumps
 	python3 scripts/phy_table.py $(CHECKS)/clocks/final_slow.txt $(CHECKS)/clocks/final_fast.txt --selftest $(CHECKS)/phy
 
 clock-table: clock-dumps
 	python3 scripts/clock_table.py $(foreach corner,$(ROUTED_CORNERS),$(CHECKS)/clocks/final_$(corner).txt) \
-	  --out doc/clock_insertion.rst
+	  --out $(CLOCK_TABLE) --sources $(LAYOUT_SOURCES)
 
 clock-table-selftest: clock-dumps
 	python3 scripts/clock_table.py $(foreach corner,$(ROUTED_CORNERS),$(CHECKS)/clocks/final_$(corner).txt) \
 	  --selftest $(CHECKS)/clock_table
 
 check-scan: eco
-	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan
 
 check-scan-selftest: eco
-	python3 scripts/check_scan.py $(FLOW)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan --selftest
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan \
+	  --selftest
 
 # The README's small picture of the routed layout, at 0.5 um a pixel
 layout-picture: eco
@@ -280,10 +298,131 @@ floorplan-picture: eco
 
 own-checks: check-floorplan check-slvt check-clocks phy-table clock-table check-x check-scan
 
-# Everything from a clean checkout: the layout and views, the whole sign-off, then the own checks.
-# Both parts run even when the first fails, and the target fails if either did.
-signoff: views
+# Everything from a clean checkout: the layouts and views of releases 1.0 and 1.1, the whole sign-off of
+# each, then the own checks on each layout. Every part runs even when one fails, and the target fails if any did.
+signoff: views eco-views
 	status=0; \
 	signoff run signoff/bert_rx.toml -j 8 --record --out build/signoff/bert_rx || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/bert_rx_1_1.toml -j 8 --record --out build/signoff/bert_rx_1_1 || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
+
+# Release 1.1: errored lanes in the error-log record, an ECO on release 1.0's routed database. The frozen
+# sources stay as they are; the change patches a copy of them, synthesizes it, copies the new gates into
+# the routed database and routes the touched nets again.
+
+ECO_CHANGE := eco/errored_lanes
+ECO_SOURCE := build/eco/src
+ECO_FLOW := build/eco/flow
+ECO_STEPS := $(ECO_FLOW)/eco
+ECO_SOURCES := $(patsubst %,$(ECO_SOURCE)/%,$(SOURCES))
+ECO_CHECKS := build/checks_1_1
+ECO_VIEWS := $(ECO_FLOW)/views
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-tables
+
+# The patched copy of the RTL, the testbench, the model and the case generator, with the cases the
+# patched generator writes.
+eco-source:
+	@mkdir -p build/eco
+	$(STAMP) build/eco/source.stamp --inputs $(SOURCES) $(sort $(wildcard tb/*.sv tb/*.py tb/*.f tb/models/*)) \
+	  model/bert_model.py tests/gen_cases.py $(ECO_CHANGE)/rtl.patch $(ECO_CHANGE)/bench.patch \
+	  --outputs $(ECO_SOURCES) $(ECO_SOURCE)/tests/cases/workload/script.txt --log build/eco/source.log \
+	  -- rm -rf $(ECO_SOURCE) "&&" mkdir -p $(ECO_SOURCE)/tests "&&" cp -r rtl tb model $(ECO_SOURCE)/ \
+	  "&&" cp tests/gen_cases.py $(ECO_SOURCE)/tests/ "&&" cd $(ECO_SOURCE) \
+	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_CHANGE)/rtl.patch \
+	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_CHANGE)/bench.patch \
+	  "&&" python3 tests/gen_cases.py
+
+eco-synth: eco-source
+	@mkdir -p $(ECO_FLOW)/synth
+	$(STAMP) $(ECO_FLOW)/synth.stamp --inputs build/eco/source.stamp $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+	  --outputs $(ECO_FLOW)/synth/bert_rx.v --log $(ECO_FLOW)/synth/synth.log -- $(ECO_SYNTH)
+	@cat $(ECO_FLOW)/synth/results.txt
+
+# The steps on the routed database, each saved: the new gates placed beside what they read, their repair,
+# the touched nets routed again, and fill, extraction and the final files.
+eco-layout: eco eco-synth
+	@mkdir -p $(ECO_STEPS) $(ECO_FLOW)/final
+	$(STAMP) $(ECO_FLOW)/cone.stamp --inputs $(ECO_FLOW)/synth.stamp $(ECO_CHANGE)/cone.tcl flow/setup.tcl \
+	  --outputs $(ECO_STEPS)/cone.tcl --log $(ECO_STEPS)/0_cone.log \
+	  -- FLOW_INPUT=$(ECO_FLOW)/synth/bert_rx.v FLOW_CONE=$(ECO_STEPS)/cone.tcl $(LAYOUT) $(ECO_CHANGE)/cone.tcl
+	$(STAMP) $(ECO_FLOW)/insert.stamp --inputs $(FLOW)/eco.stamp $(ECO_FLOW)/cone.stamp $(ECO_CHANGE)/insert.tcl \
+	  --outputs $(ECO_STEPS)/1_insert.odb $(ECO_STEPS)/fill.txt $(ECO_STEPS)/removed_ties.txt \
+	  --log $(ECO_STEPS)/1_insert.log \
+	  -- FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_CONE=$(ECO_STEPS)/cone.tcl \
+	  FLOW_OUTPUT=$(ECO_STEPS)/1_insert FLOW_FILL=$(ECO_STEPS)/fill.txt FLOW_REMOVED=$(ECO_STEPS)/removed_ties.txt \
+	  $(LAYOUT) $(ECO_CHANGE)/insert.tcl
+	$(STAMP) $(ECO_FLOW)/repair.stamp --inputs $(ECO_FLOW)/insert.stamp $(ECO_CHANGE)/repair.tcl \
+	  --outputs $(ECO_STEPS)/2_repair.odb $(ECO_STEPS)/new_cells.txt --log $(ECO_STEPS)/2_repair.log \
+	  -- FLOW_INPUT=$(ECO_STEPS)/1_insert.odb FLOW_CLOCK_TREE=1 FLOW_OUTPUT=$(ECO_STEPS)/2_repair \
+	  FLOW_REPORTS=$(ECO_STEPS)/reports FLOW_NEW_CELLS=$(ECO_STEPS)/new_cells.txt $(LAYOUT) $(ECO_CHANGE)/repair.tcl
+	$(STAMP) $(ECO_FLOW)/route.stamp --inputs $(ECO_FLOW)/repair.stamp $(ECO_CHANGE)/route.tcl \
+	  --outputs $(ECO_STEPS)/3_route.odb $(ECO_STEPS)/rerouted_nets.txt --log $(ECO_STEPS)/3_route.log \
+	  -- FLOW_INPUT=$(ECO_STEPS)/2_repair.odb FLOW_CLOCK_TREE=1 FLOW_OUTPUT=$(ECO_STEPS)/3_route \
+	  FLOW_REPORTS=$(ECO_STEPS)/reports FLOW_NEW_CELLS=$(ECO_STEPS)/new_cells.txt \
+	  FLOW_REROUTED=$(ECO_STEPS)/rerouted_nets.txt $(LAYOUT_PLACE) $(ECO_CHANGE)/route.tcl
+	$(STAMP) $(ECO_FLOW)/finish.stamp --inputs $(ECO_FLOW)/route.stamp $(ECO_CHANGE)/finish.tcl flow/report.tcl \
+	  --outputs $(ECO_FLOW)/final/bert_rx.odb $(ECO_FLOW)/final/bert_rx.def $(ECO_FLOW)/final/bert_rx.v \
+	  $(ECO_FLOW)/final/bert_rx_slow.spef $(ECO_FLOW)/final/bert_rx_fast.spef $(ECO_STEPS)/removed.txt \
+	  --log $(ECO_STEPS)/4_finish.log \
+	  -- FLOW_INPUT=$(ECO_STEPS)/3_route.odb FLOW_CLOCK_TREE=1 FLOW_FINAL=$(ECO_FLOW)/final \
+	  FLOW_REPORTS=$(ECO_STEPS)/reports FLOW_NEW_CELLS=$(ECO_STEPS)/new_cells.txt FLOW_FILL=$(ECO_STEPS)/fill.txt \
+	  FLOW_REMOVED_TIES=$(ECO_STEPS)/removed_ties.txt FLOW_REMOVED=$(ECO_STEPS)/removed.txt \
+	  $(LAYOUT) $(ECO_CHANGE)/finish.tcl
+	@cat $(ECO_STEPS)/reports/11_2_repair.txt $(ECO_STEPS)/reports/11_4_finish.txt
+	python3 $(ECO_CHANGE)/removed_cells.py $(ECO_STEPS)/removed_ties.txt signoff/bert_rx_1_1.toml
+
+eco-gds: eco-layout
+	$(STAMP) $(ECO_FLOW)/gds.stamp --inputs $(ECO_FLOW)/finish.stamp flow/gds.py \
+	  --outputs $(ECO_FLOW)/final/bert_rx.gds --log $(ECO_FLOW)/final/gds.log \
+	  -- klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final/bert_rx.def -rd gds=$(ECO_FLOW)/final/bert_rx.gds
+
+# The hand-off views of release 1.1, made as those of release 1.0 are.
+eco-views: eco-gds
+	@mkdir -p $(ECO_VIEWS)/sdc
+	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(ECO_VIEWS)/sdc/$$(basename $$file); done
+	cp $(ECO_FLOW)/final/bert_rx.gds $(ECO_FLOW)/final/bert_rx.v $(ECO_FLOW)/final/bert_rx_slow.spef \
+	  $(ECO_FLOW)/final/bert_rx_fast.spef $(ECO_VIEWS)/
+	cp $(ECO_FLOW)/final/bert_rx_slow.spef $(ECO_VIEWS)/bert_rx_typical.spef
+	$(foreach corner,$(VIEW_CORNERS),$(STAMP) $(ECO_FLOW)/views_$(corner).stamp \
+	  --inputs $(ECO_FLOW)/finish.stamp flow/views.tcl $(CONSTRAINTS) \
+	  --outputs $(ECO_VIEWS)/bert_rx_$(corner).lib --log $(ECO_VIEWS)/bert_rx_$(corner).log \
+	  -- FLOW_INPUT=$(ECO_FLOW)/final/bert_rx.odb FLOW_CORNERS=$(corner) FLOW_CLOCK_TREE=1 \
+	  FLOW_SDC=$(ECO_VIEWS)/sdc/bert_rx_func.sdc FLOW_SPEF_DIR=$(ECO_VIEWS) \
+	  FLOW_LIBERTY=$(ECO_VIEWS)/bert_rx_$(corner).lib $(LAYOUT) flow/views.tcl &&) true
+	$(foreach mode,$(VIEW_MODES),$(STAMP) $(ECO_FLOW)/views_$(mode).stamp \
+	  --inputs $(ECO_FLOW)/finish.stamp flow/views.tcl $(CONSTRAINTS) \
+	  --outputs $(ECO_VIEWS)/bert_rx_$(mode).sdc --log $(ECO_VIEWS)/bert_rx_$(mode).log \
+	  -- FLOW_INPUT=$(ECO_FLOW)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/bert_rx_$(mode).sdc \
+	  FLOW_SPEF_DIR=$(ECO_VIEWS) FLOW_SDC_OUT=$(ECO_VIEWS)/bert_rx_$(mode).sdc $(LAYOUT) flow/views.tcl &&) true
+	$(STAMP) $(ECO_FLOW)/views_abstract.stamp --inputs $(ECO_FLOW)/finish.stamp flow/views.tcl \
+	  --outputs $(ECO_VIEWS)/bert_rx.lef --log $(ECO_VIEWS)/bert_rx_abstract.log \
+	  -- FLOW_INPUT=$(ECO_FLOW)/final/bert_rx.odb FLOW_LEF=$(ECO_VIEWS)/bert_rx.lef $(LAYOUT) flow/views.tcl
+	python3 scripts/check_abstract.py $(ECO_VIEWS)/bert_rx.lef
+	@ls -l $(ECO_VIEWS)
+
+# The own checks on the layout of release 1.1, with the patched RTL for the unknown-output check. The PHY
+# lane and clock insertion tables go to the check folder and are compared with release 1.0's documents.
+ECO_CHECK_SETTINGS := LAYOUT_DIR=$(ECO_FLOW) CHECKS=$(ECO_CHECKS) CHECK_RTL=$(ECO_SOURCE)/rtl \
+  FLOORPLAN_PLACED=$(ECO_FLOW)/final/bert_rx.def PHY_TABLE=$(ECO_CHECKS)/phy_lanes.rst \
+  CLOCK_TABLE=$(ECO_CHECKS)/clock_insertion.rst LAYOUT_SOURCES="$(LAYOUT_SOURCES) $(ECO_CHANGE)"
+
+eco-own-checks: eco-layout
+	status=0; \
+	$(MAKE) -k own-checks $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) eco-tables || status=1; \
+	exit $$status
+
+eco-tables:
+	for table in phy_lanes clock_insertion; do \
+	  grep -E '^ +(\* )?- ' doc/$$table.rst > $(ECO_CHECKS)/$${table}_1_0_rows.txt || exit 1; \
+	  grep -E '^ +(\* )?- ' $(ECO_CHECKS)/$$table.rst > $(ECO_CHECKS)/$${table}_1_1_rows.txt || exit 1; \
+	  if cmp -s $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt; then \
+	    echo "$$table: every figure of the 1.1 layout equals doc/$$table.rst"; \
+	  else \
+	    echo "$$table: figures of the 1.1 layout that differ from doc/$$table.rst:"; \
+	    diff $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt; \
+	  fi; \
+	done

@@ -171,3 +171,46 @@ Second review
      - The register file completes such an access with SLVERR and ignores any late
        answer from the core domain.
      - Run ``resets`` (log read pending at a core reset).
+
+Review of change 1.1
+--------------------
+
+The change that adds ERRORED_LANES to the error-log record (plan, section "Release 1.1:
+errored lanes") was reviewed the same way before it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 15
+     - With all four lane ORs beside the 64-bit log SRAM, each of the 128 ``map_saved``
+       nets gains about 120 um of wire (about 21 fF) on a flop output limited to 46 fF,
+       and the repair-free ECO breaks the slew limit.
+     - serious
+     - Each lane's OR is split in two 32-input halves, kept as nets in the RTL and
+       placed beside the registers they read. Only the eight half results cross the
+       block, and the ECO repairs slew and capacitance on the new and touched nets.
+     - Sign-off ``electrical`` and ``slack`` on the 1.1 layout, and its goal on
+       ``cells_added`` (runs/009).
+   * - 16
+     - From a north bitmap flop through three gate levels to data pin 53 takes about 57
+       to 64 ps at FF, against the macro's 50 ps hold time, 10 ps of uncertainty, about
+       5 ps of OCV and SRAM clock pins 6 ps early, so hold slack is about -2 to +5 ps. An
+       unconstrained repair would move release 1.0 cells.
+     - serious
+     - The ECO repairs hold with release 1.0's 8 ps margin, with every 1.0 cell and net
+       held, so only new and resized cells are placed and repair cells count as added.
+     - Sign-off ``slack`` (hold at FF in both modes) and ``frozen`` on the 1.1 layout,
+       and its goal on ``cells_moved`` (runs/009).
+   * - 17
+     - Mutants and coverage of the change on top of release 1.0's would add about 9.5
+       minutes to a CI run that aims at 20.
+     - minor
+     - CI runs mutants and coverage on release 1.1, whose bench holds all of 1.0's, in
+       place of release 1.0's, whose RTL and bench are frozen.
+     - CI's run time, in runs/009.

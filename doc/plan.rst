@@ -610,3 +610,51 @@ The RTL was frozen at commit 3cf4e25, after the first whole sign-off run on the 
 layout, whose bench, gate-level simulation, equivalence and RTL checks passed. From
 then on an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
+
+Release 1.1: errored lanes
+--------------------------
+
+Release 1.1 adds one field to the error-log record. Bits 312:309 hold ERRORED_LANES, in
+which bit ``309 + l`` is set when lane ``l`` carried at least one errored byte of the
+flit (doc/interface.rst, section "Error log"). Software can then tell the failing lanes
+of a logged flit from words 0 and 9 of its record, without reading and folding the
+256-bit bitmap. Nothing else at the ports or in the registers changes.
+
+The field is the bitmap folded by lane. It is taken from the registers that already
+drive the bitmap's SRAM data pins (``map_saved`` for bytes 0 to 127, and the top half of
+``map_live`` for bytes 128 to 255), so no register is added and the field always
+matches the bitmap stored beside it. The two halves of the bitmap sit far apart: the
+``map_saved`` registers are near the low log SRAM in the south-east corner and the
+``map_live`` registers near the middle one in the north-east. Each lane's fold is
+therefore built as two 32-input ORs, one beside each half's registers, and the RTL
+keeps the eight half results as nets so that synthesis cannot mix the halves. Only
+these eight nets cross the block, into four OR2 gates beside the 64-bit log SRAM,
+whose data pins 53 to 56 were tied low in release 1.0. Synthesis builds the change as
+84 gates: 80 in the eight halves and the four OR2 gates.
+
+Release 1.0 is frozen, so the change is made as an ECO on its routed database, and
+``make`` still rebuilds and signs off release 1.0 unchanged. The RTL change and the
+testbench, model and case-generator change are patches in eco/errored_lanes/, which
+the build applies to a copy of the sources. The patched RTL is synthesized with the
+same script, and the ECO then works on release 1.0's routed database in four saved
+steps:
+
+1. The gates that drive data pins 53 to 56 in the patched netlist, back to the bitmap
+   registers, are copied in under new names. Registers keep their names, so their
+   output nets are found by name. Each gate goes to the middle of what it reads, so
+   each half sits among its registers, and each OR2 goes 2 um west of its data pin.
+   The four tie cells go, and only the new cells are legalized.
+2. Slew, capacitance and hold are repaired with the 8 ps hold margin of release 1.0,
+   with every cell and net of release 1.0 held, so repair can only add cells on the
+   new and touched nets and size the new gates.
+3. The touched nets lose their wires and are routed again; every other wire stays.
+4. Each fill cell of release 1.0 that no new cell covers goes back under its own name
+   and place, the gaps are filled, and the design is extracted and written, followed
+   by the GDS and the hand-off views.
+
+The change has a sign-off configuration of its own, signoff/bert_rx_1_1.toml, with the
+same locked limits. Its frozen table holds ports, pins, pin order, outline, clock trees
+and the place of every release 1.0 cell to the 1.0 database, except the four tie cells,
+and its goals allow no moved cell and at most 196 added cells (twice the 84 gates, plus
+a buffer on each of the eight crossing nets and five hold buffers at each of the four
+data pins).
