@@ -24,18 +24,20 @@ LAYOUT = $(LAYPNR) -threads $(TOOL_THREADS) -exit -no_splash
 LAYOUT_PLACE = $(LAYPNR) -threads $(PLACE_THREADS) -exit -no_splash
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
-# Equivalence of the synthesized netlist with the RTL. The checker refuses inputs in its working folder
-# and paths through links, so it runs in the real folder with copies of its inputs one level below.
-EQCHECK_SYNTH_DIR = $(realpath $(FLOW))/eqcheck_synth
-define EQUIVALENCE_SYNTH
-rm -rf $(EQCHECK_SYNTH_DIR)
-mkdir -p $(EQCHECK_SYNTH_DIR)/in/lib
-cp $(SLOW_LIBS) $(MACRO_LIBS) $(EQCHECK_SYNTH_DIR)/in/lib/
-cp -r $(FLOW)/synth/bert_rx.v $(FLOW)/synth/stages $(EQCHECK_SYNTH_DIR)/in/
+# Equivalence of a synthesized netlist with its RTL, for the flow folder $(1) and the sources $(2). The
+# checker refuses inputs in its working folder and paths through links, so it runs in the real folder
+# with copies of its inputs one level below.
+define EQUIVALENCE_SYNTH_OF
+rm -rf $(realpath $(1))/eqcheck_synth
+mkdir -p $(realpath $(1))/eqcheck_synth/in/lib
+cp $(SLOW_LIBS) $(MACRO_LIBS) $(realpath $(1))/eqcheck_synth/in/lib/
+cp -r $(1)/synth/bert_rx.v $(1)/synth/stages $(realpath $(1))/eqcheck_synth/in/
 $(GATESYN) ref --top bert_rx $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-  --findings $(EQCHECK_SYNTH_DIR)/in/findings.txt -o $(EQCHECK_SYNTH_DIR)/in/ref.v $(SOURCES)
-cd $(EQCHECK_SYNTH_DIR) && $(EQCHECK) --config $(CURDIR)/tools/eqcheck_synth.yaml
+  --findings $(realpath $(1))/eqcheck_synth/in/findings.txt -o $(realpath $(1))/eqcheck_synth/in/ref.v $(2)
+cd $(realpath $(1))/eqcheck_synth && $(EQCHECK) --config $(CURDIR)/tools/eqcheck_synth.yaml
 endef
+EQUIVALENCE_SYNTH = $(call EQUIVALENCE_SYNTH_OF,$(FLOW),$(SOURCES))
+ECO_EQUIVALENCE_SYNTH = $(call EQUIVALENCE_SYNTH_OF,$(ECO_FLOW),$(ECO_SOURCES))
 
 # Equivalence of the placed netlist with the RTL. The stitched chains drive scan_out, which the RTL ties
 # low, so that port comes off the reference and off a copy of the netlist. The job holds scan_en at 0.
