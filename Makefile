@@ -299,13 +299,15 @@ floorplan-picture: eco
 own-checks: check-floorplan check-slvt check-clocks phy-table clock-table check-x check-scan
 
 # Everything from a clean checkout: the layouts and views of releases 1.0 and 1.1, the whole sign-off of
-# each, then the own checks on each layout. Every part runs even when one fails, and the target fails if any did.
+# each, then the own checks on each layout and the equivalence of each synthesized netlist with its RTL,
+# which closes the proof from the final netlist to the RTL that the sign-off's rtl check leaves partly
+# to random runs. Every part runs even when one fails, and the target fails if any did.
 signoff: views eco-views
 	status=0; \
 	signoff run signoff/bert_rx.toml -j 8 --record --out build/signoff/bert_rx || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks equivalence-synth || status=1; \
 	signoff run signoff/bert_rx_1_1.toml -j 8 --record --out build/signoff/bert_rx_1_1 || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -k eco-own-checks eco-equivalence-synth || status=1; \
 	exit $$status
 
 # Release 1.1: errored lanes in the error-log record, an ECO on release 1.0's routed database. The frozen
@@ -320,7 +322,7 @@ ECO_SOURCES := $(patsubst %,$(ECO_SOURCE)/%,$(SOURCES))
 ECO_CHECKS := build/checks_1_1
 ECO_VIEWS := $(ECO_FLOW)/views
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-own-checks eco-tables
+.PHONY: eco-source eco-synth eco-equivalence-synth eco-layout eco-gds eco-views eco-own-checks eco-tables
 
 # The patched copy of the RTL, the testbench, the model and the case generator, with the cases the
 # patched generator writes.
@@ -340,6 +342,9 @@ eco-synth: eco-source
 	$(STAMP) $(ECO_FLOW)/synth.stamp --inputs build/eco/source.stamp $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
 	  --outputs $(ECO_FLOW)/synth/bert_rx.v --log $(ECO_FLOW)/synth/synth.log -- $(ECO_SYNTH)
 	@cat $(ECO_FLOW)/synth/results.txt
+
+eco-equivalence-synth: eco-synth
+	$(ECO_EQUIVALENCE_SYNTH)
 
 # The steps on the routed database, each saved: the new gates placed beside what they read, their repair,
 # the touched nets routed again, and fill, extraction and the final files.
