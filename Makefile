@@ -428,6 +428,6 @@ eco-tables:
 	    echo "$$table: every figure of the 1.1 layout equals doc/$$table.rst"; \
 	  else \
 	    echo "$$table: figures of the 1.1 layout that differ from doc/$$table.rst:"; \
-	    diff $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt; \
+	    diff $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt || true; \
 	  fi; \
 	done
