@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Counts which of the die's DRC windows the sign-off drc runs checked, and fails while any is left.
+
+The drc check of a die this large runs the deck on a fifth of its windows, drawn by the run's seed,
+and leaves one clipped GDS file for each window it ran in its drc folder. The die is cut into 16 x 26
+windows (the 416 that the check's note counts). A clip holds the shapes that reach into its window and
+a margin of about 2 um, so the middle of its small shapes lies inside its own window.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+COLUMNS = 16
+ROWS = 26
+SMALL_UM = 1.5
+
+
+def die_size(def_path):
+    text = Path(def_path).read_text(errors="replace")[:20000]
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not units or not area:
+        raise ValueError(f"no UNITS or DIEAREA line in {def_path}")
+    scale = float(units.group(1))
+    return float(area.group(1)) / scale, float(area.group(2)) / scale
+
+
+def window_of(gds_path, width, height):
+    """The (column, row) of the window whose clip this file is."""
+    layout = db.Layout()
+    layout.read(str(gds_path))
+    top = layout.top_cell()
+    box = db.Box()
+    for layer in layout.layer_indexes():
+        for shape in top.shapes(layer).each():
+            bbox = shape.bbox()
+            if bbox.width() * layout.dbu <= SMALL_UM and bbox.height() * layout.dbu <= SMALL_UM:
+                box += bbox
+    if box.empty():
+        raise ValueError(f"{gds_path} holds no small shape to place it by")
+    middle = box.to_dtype(layout.dbu).center()
+    column = int(middle.x // (width / COLUMNS))
+    row = int(middle.y // (height / ROWS))
+    if not (0 <= column < COLUMNS and 0 <= row < ROWS):
+        raise ValueError(f"{gds_path} lies outside the die")
+    return column, row
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folders", nargs="+", type=Path, help="drc folders of sign-off runs (OUT/drc)")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the layout, for the die size")
+    parser.add_argument("--map", type=Path, help="file that takes a map of the windows, north up")
+    args = parser.parse_args()
+
+    width, height = die_size(args.def_path)
+    checked = {}
+    for folder in args.folders:
+        files = sorted(folder.glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
+        reports = list(folder.glob("window*.lyrdb"))
+        if not files:
+            print(f"FAIL drc_windows: {folder} holds no window file")
+            return 1
+        if len(reports) != len(files):
+            print(f"FAIL drc_windows: {folder} has {len(files)} windows but {len(reports)} deck reports, "
+                  f"so its run did not finish")
+            return 1
+        windows = {window_of(path, width, height) for path in files}
+        if len(windows) != len(files):
+            print(f"FAIL drc_windows: {len(files)} files of {folder} fall into only {len(windows)} windows")
+            return 1
+        new = windows - set(checked)
+        for window in windows:
+            checked.setdefault(window, folder)
+        print(f"{folder}: {len(windows)} windows, {len(new)} not in an earlier folder")
+
+    if args.map:
+        lines = []
+        for row in reversed(range(ROWS)):
+            lines.append(f"{row:2d} " + "".join("#" if (column, row) in checked else "." for column in range(COLUMNS)))
+        lines.append("   " + "".join(str(column % 10) for column in range(COLUMNS)))
+        args.map.write_text("\n".join(lines) + "\n")
+
+    total = COLUMNS * ROWS
+    if len(checked) < total:
+        print(f"FAIL drc_windows: {len(checked)} of {total} windows checked, {total - len(checked)} never")
+        return 1
+    print(f"PASS drc_windows: all {total} windows checked")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
