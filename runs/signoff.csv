@@ -14,3 +14,18 @@ bert_rx,setup_slack_ns,0.05394
 bert_rx,synth_cells,50685
 bert_rx,timed_endpoints,56894
 bert_rx,wire_length_um,444027
+bert_rx_1_1,bench_cycles_per_flit,8
+bert_rx_1_1,bench_trigger_latency_cycles,13.02
+bert_rx_1_1,cell_area_um2,8631.51
+bert_rx_1_1,core_area_um2,37672.9
+bert_rx_1_1,die_area_um2,39417.2
+bert_rx_1_1,excepted_endpoints,82408
+bert_rx_1_1,exceptions,9
+bert_rx_1_1,hold_slack_ns,0.006911
+bert_rx_1_1,max_delays_ns,13.6657
+bert_rx_1_1,period_ns,0.8887
+bert_rx_1_1,power_mw,139.062
+bert_rx_1_1,setup_slack_ns,0.053923
+bert_rx_1_1,synth_cells,50951
+bert_rx_1_1,timed_endpoints,56902
+bert_rx_1_1,wire_length_um,446766
