@@ -1,5 +1,8 @@
-bert_rx release 1.0
-===================
+bert_rx releases
+================
+
+Release 1.0
+-----------
 
 Release 1.0 is the signed-off bert_rx block, the receive-side error detector of one
 four-lane slice of the PCIe 6.0 bit-error-rate tester, in ASAP7 at 1,125 MHz. The RTL is
@@ -10,7 +13,7 @@ every own check passing (run 009), and the sign-off with the release bars passed
 nothing open (run 010).
 
 Contents
---------
+~~~~~~~~
 
 - RTL of every unit and its wrappers (rtl/), with the specification (the plan), the
   interface specification and the review table in doc/.
@@ -23,7 +26,7 @@ Contents
   skew, the PHY lane table, unknown outputs after reset and the scan flush.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` builds them from a checkout into build/flow/views.
 
@@ -52,15 +55,30 @@ insertion at SS, TT and FF, the share of the IR drop, resets and scan. The PHY l
 table gives each lane's capture slack, skew, insertion and data window.
 
 Estimated or unchecked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macros have typical-only views, derated by 10% at every corner. Every timing,
   power and IR figure through a macro is an estimate.
 - Power comes from the workload run without cell delays, so glitch power is left out.
 - The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells'
   pins and took the SRAM macros as black boxes with their LEF pins.
+- DRC covered a fifth of the die. The sign-off's drc check cuts the die into 416
+  windows of about 10 um and runs the kit's deck on 84 of them, drawn by its seed, and
+  runs 009 and 010 used the default seed alone. The other 332 windows of the release
+  1.0 layout were never checked by the deck. The detailed router's own rule check found
+  no violation on the whole die, and the drc check held the whole GDS to the database.
 - The equivalence of the placed netlist with the RTL holds with scan_en at 0. The scan
   path itself is checked by the scan flush simulation.
+- The sign-off's rtl check proves the final netlist equal to the RTL register by
+  register except at 238 of 34,087 compare points (the checker's symbol sums), which it
+  leaves to 64 random runs of 20,000 cycles. Those points are covered by two proofs
+  together, both with scan_en at 0: the sign-off's equiv check proves the final netlist
+  equal to the synthesized netlist at every point, and the equivalence of the
+  synthesized netlist with the RTL (``make equivalence-synth``) proves it at every
+  output and macro pin. The second proof was not part of runs 009 and 010; it was run
+  after the release on the same netlist and passed, and ``make signoff`` runs it from
+  release 1.1 on. The equivalence of the placed netlist with the RTL, which CI runs,
+  proves the placed netlist, not the final one.
 - Four mutants of the sign-off's draw survive. Mutants 90, 97 and 100 change no
   register; mutant 9 shortens a lane's recovery by up to six core cycles, which no check
   from the ports can see, since the specification bounds recovery only from above.
