@@ -176,7 +176,8 @@ Review of change 1.1
 --------------------
 
 The change that adds ERRORED_LANES to the error-log record (plan, section "Release 1.1:
-errored lanes") was reviewed the same way before it was made.
+errored lanes") was reviewed the same way before it was made. The runs named below are
+those of release 1.1, commit fc93014.
 
 .. list-table::
    :header-rows: 1

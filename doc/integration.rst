@@ -294,3 +294,33 @@ and FF (each written with only its own corner loaded), the final netlist, SPEF a
 SDC of each mode. The SRAM macros are the kit's abstract ``fakeram`` and
 ``fakeregfile`` views with typical timing only, so every timing figure through a macro
 is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the block only inside its outline: 88 cells are added and four tie
+cells removed, and every other cell, pin, clock tree and port stays where release 1.0
+has it (the sign-off's frozen check). ``make eco-views`` builds its views into
+build/eco/flow/views. Compared with release 1.0's, the figures in these notes moved as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - outline, pins, keep-outs, scan chains, resets
+     - unchanged
+   * - LEF abstract, SDC of both modes
+     - the same files, byte for byte
+   * - PHY lane table (doc/phy_lanes.rst)
+     - every figure unchanged
+   * - clock insertion table (doc/clock_insertion.rst)
+     - six entries later by 0.1 ps, in a mean or a latest arrival
+   * - timing models
+     - arcs within 0.02 ps, cell area 8.7 um2 larger (18,492.4 um2)
+   * - IR drop
+     - unchanged, 7.32 mV (1.16%) on VDD
+
+So a chip that has integrated release 1.0 takes release 1.1 by swapping the GDS,
+netlist, SPEF and timing models, with no change to its floorplan, grid or clock tree.

@@ -652,9 +652,9 @@ steps:
    and place, the gaps are filled, and the design is extracted and written, followed
    by the GDS and the hand-off views.
 
-The change has a sign-off configuration of its own, signoff/bert_rx_1_1.toml, with the
-same locked limits. Its frozen table holds ports, pins, pin order, outline, clock trees
-and the place of every release 1.0 cell to the 1.0 database, except the four tie cells,
-and its goals allow no moved cell and at most 196 added cells (twice the 84 gates, plus
-a buffer on each of the eight crossing nets and five hold buffers at each of the four
-data pins).
+Release 1.1 is commit fc93014. The change has a sign-off configuration of its own,
+signoff/bert_rx_1_1.toml, with the same locked limits. Its frozen table holds ports,
+pins, pin order, outline, clock trees and the place of every release 1.0 cell to the
+1.0 database, except the four tie cells, and its goals allow no moved cell and at most
+196 added cells (twice the 84 gates, plus a buffer on each of the eight crossing nets
+and five hold buffers at each of the four data pins).

@@ -1,6 +1,44 @@
 bert_rx releases
 ================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit fc93014. It adds ERRORED_LANES to error-log record bits 312:309,
+the byte-error bitmap folded by lane (doc/interface.rst, section "Error log"), and
+changes nothing else at the ports or in the registers. It was made as an ECO on
+release 1.0's routed database: the RTL change and the bench change are patches in
+eco/errored_lanes that the build applies to a copy of the frozen sources, 84 gates of
+the patched synthesis and 4 repair buffers were placed into the 1.0 layout, and only
+the touched nets were routed again. No cell of release 1.0 moved. From a clean checkout
+of commit fc93014, ``make signoff`` rebuilt release 1.0 byte for byte and release 1.1,
+and printed SIGNOFF PASS for both with every own check passing on both layouts (run
+014), and ``signoff run signoff/bert_rx_1_1.toml --release`` passed with nothing open
+(run 015). runs/009 has the ECO's figures.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make eco-views`` builds the same set of views as release 1.0's into
+build/eco/flow/views. The LEF abstract and the SDC of both modes are the same files as
+release 1.0's. The integration notes (section "Release 1.1") list what moved: at most
+0.1 ps of clock insertion and 0.02 ps in the timing models.
+
+Estimated or unchecked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 below holds for release 1.1 too, and further:
+
+- DRC covered 255 of the die's 416 windows. The sign-off's default draw and eight
+  further seeds each ran the deck on 84 windows and found no violation. The other 161
+  windows, among them five of the sixteen that hold new cells, were not checked by the
+  deck.
+- No mutant of the sign-off's draw lies in the new logic. The bench's errored-lanes
+  cases test it instead, and the bench failed on each of four faults planted by hand
+  in copies of the RTL (runs/009).
+- The review's estimate of hold at the new SRAM data pins (-2 to +5 ps) did not arise:
+  the layout has 36.4 ps there at FF by the flow's timing, and no hold buffer was added.
+
 Release 1.0
 -----------
 

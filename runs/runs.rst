@@ -129,3 +129,48 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0
      - 18,688
      - 50,685 / 57,396
+   * - :doc:`011 <009-errored-lanes-eco>`, release 1.1: the errored-lanes ECO on release 1.0's database, whole sign-off of signoff/bert_rx_1_1.toml
+     - ECO steps, GDS, views, whole sign-off (SIGNOFF PASS), own checks
+     - 53.9 (sign-off)
+     - 0.0
+     - 6.9 (FF), both modes
+     - 0
+     - 0
+     - 18,697
+     - 50,951 / 57,480
+   * - :doc:`012 <009-errored-lanes-eco>`, CI in a fresh clone, mutants and coverage on release 1.1
+     - through placement, 16 steps passed in 22 min 53 s on a loaded machine
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 50,685 / not counted
+   * - :doc:`013 <009-errored-lanes-eco>`, drc check on the 1.1 layout with seeds 1 to 8
+     - eight drc runs, all passed; 255 of 416 windows checked with run 011's
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in the windows checked
+     - 18,697
+     - 50,951 / 57,480
+   * - :doc:`014 <010-release-1.1-runs>`, make signoff from a clean clone of release 1.1
+     - synthesis to views of both releases, whole sign-off of each (SIGNOFF PASS), own checks on both layouts
+     - 53.9 (sign-off, both)
+     - 0.0
+     - 6.9 (FF), both modes, both
+     - 0
+     - 0
+     - 18,688 (1.0), 18,697 (1.1)
+     - 50,685 / 57,396 (1.0), 50,951 / 57,480 (1.1)
+   * - :doc:`015 <010-release-1.1-runs>`, release bars of release 1.1 on run 014's build
+     - whole sign-off with ``--release`` (SIGNOFF PASS, nothing open)
+     - 53.9 (sign-off)
+     - 0.0
+     - 6.9 (FF), both modes
+     - 0
+     - 0
+     - 18,697
+     - 50,951 / 57,480

@@ -11,18 +11,48 @@ ASAP7 block with 15 SRAM macros and about 50,000 cells.
 ![bert_rx routed](doc/bert_rx_layout.png)
 
 The picture is the routed layout of release 1.0, drawn by flow/picture.tcl at 0.5 um a
-pixel without the supply straps (`make layout-picture`).
+pixel without the supply straps (`make layout-picture`). Release 1.1 adds 88 cells to
+it and moves none.
+
+**Release 1.1 is current: commit `fc93014`, signed off.** It adds ERRORED_LANES to
+error-log record bits 312:309, made as an ECO on release 1.0's routed database
+(eco/errored_lanes, plan section "Release 1.1: errored lanes"). From a clean checkout
+of that commit, `make signoff` rebuilt release 1.0 byte for byte and release 1.1 from
+it, printed SIGNOFF PASS for both and passed every own check on both layouts (run 014),
+and `signoff run signoff/bert_rx_1_1.toml --release` passed with nothing open (run 015).
+The commits after it add only these records, this README and the documents' references
+to these runs. doc/release.rst says what each release holds and what is estimated or
+unchecked.
+
+## Release 1.1: targets and results
+
+Figures from runs 011, 014 and 015 on the layout that commit `fc93014` builds (the same
+files in each run). The outline, utilization and the synthesis of release 1.0 are as in
+the release 1.0 table below; the frozen check holds the outline.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup and hold, sign-off, both modes, SS, TT, FF | no negative slack | setup +53.9 ps (func SS), hold +6.9 ps (FF) | sign-off `slack` |
+| Cells of release 1.0 moved | 0 | 0 | sign-off `frozen`, goal |
+| Cells added | at most 196 (twice the change's 84 gates, plus repair) | 88 (84 gates, 4 buffers) | sign-off `frozen`, goal |
+| Ports, pins, pin order, outline, clock trees, placement of 1.0 | unchanged but the 4 tie cells | unchanged | sign-off `frozen` |
+| Cycles per flit, trigger latency (bench, worst run) | at most 8.0, at most 17 | 8.00, 15.23 | sign-off `bench`, goals |
+| Equivalence, RTL and gate simulation | pass | pass; synthesized netlist equal to the patched RTL | sign-off `equiv`, `rtl`, `gatesim`; `make eco-equivalence-synth` |
+| core_clk and cfg_clk insertion, skew (routed, SS) | 350 ps, 80 ps | 267.7 ps, 41.3 ps | scripts/check_clocks.py |
+| rx_clk insertion, capture skew; PHY lane table | 350 ps, 80 ps; within budget | at most 100.2 ps, at most 1.5 ps; all four lanes, figures equal to 1.0's | scripts/check_clocks.py, scripts/phy_table.py |
+| SLVT share of cells | at most 35% | 5.79% of 57,480 | scripts/check_slvt.py |
+| Static IR drop per rail (SS) | at most 2% | 1.16% (VDD), 1.11% (VSS) | sign-off `ir` |
+| Coverage of lines and branches | at least 90% | 98.2%, 97.9% | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| DRC | no violation in any window | none in the 255 of 416 windows checked; 161 not checked | sign-off `drc`, seeds 1 to 8, scripts/drc_windows.py |
+
+## Release 1.0: targets and results
 
 **Release 1.0 is commit `8cfa969`, and it is signed off.** From a clean checkout of that
-commit, `make signoff` rebuilt the block from synthesis to GDS and the hand-off views,
-the whole sign-off printed SIGNOFF PASS and every own check passed (run 009), and
-`signoff run signoff/bert_rx.toml --release` passed with nothing open (run 010). The
-commit after it adds only these records, this README, the tables' headers and the
-documents' references to these runs. The RTL is frozen at commit `3cf4e25`. Every
-figure below comes from runs 009 and 010 on the layout of commit `8cfa969`, which the
-flow rebuilds byte for byte. doc/release.rst says what the release holds.
-
-## Targets and results
+commit, `make signoff` printed SIGNOFF PASS and every own check passed (run 009), and
+`signoff run signoff/bert_rx.toml --release` passed with nothing open (run 010). The RTL
+is frozen at commit `3cf4e25`. Every figure below comes from runs 009 and 010 on the
+layout of commit `8cfa969`, which the flow still rebuilds byte for byte.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,20 +76,24 @@ views and are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the full RTL, its reference model and
-bench (12 runs), the constraints by mode, synthesis at the planned size, the floorplan
-on the agreed outline, grid, scan, clock trees, routing and GDS, the ECO stage, the
-hand-off views with the integration notes and the PHY lane table, and the release runs
-above. The growth from synthesis to routing is broken down in runs/007; hold buffers
-fell from 10,569 to 2,070.
+Closed: the specification and review table (with the change's findings 15 to 17), the
+full RTL, its reference model and bench (12 runs), the constraints by mode, synthesis
+at the planned size, the floorplan on the agreed outline, grid, scan, clock trees,
+routing and GDS, the ECO stage, the hand-off views with the integration notes and the
+PHY lane table, release 1.0 and its runs, and release 1.1 with its ECO, its own
+sign-off configuration and its runs.
 
-Open: nothing fails a check, and signoff/ holds no pending list. Known weaknesses: the
-SRAM views are typical only; the placed netlist's equivalence is proved with scan_en at
-0; mutant 9 shortens a lane's recovery in a way no check from the ports can see, and
-mutants 90, 97 and 100 change no register but stay survivors in the check's own count;
-the locked limits give the lane budgets against the pin only in mode `func`; the tiling
-of four slices is the block's proposal to chip integration. doc/release.rst lists what
-is estimated or unchecked.
+Open: DRC has checked 255 of the die's 416 windows on the release 1.1 layout and 84 on
+release 1.0's. The sign-off's drc check runs the kit's deck on a fifth of the windows a
+run, drawn by its seed with a weight, and 16 draws reached only 281 windows, so the
+rest stays unchecked (runs/009). CI took 22 minutes 53 seconds on a loaded machine
+(run 012), over its 20-minute aim, and was not timed on a quiet one. Known weaknesses:
+the SRAM views are typical only; the equivalence proofs hold with scan_en at 0; no
+mutant of the draw lies in the release 1.1 logic; mutant 9 shortens a lane's recovery
+in a way no check from the ports can see, and mutants 90, 97 and 100 change no register
+but stay survivors in the check's own count; the locked limits give the lane budgets
+against the pin only in mode `func`; the tiling of four slices is the block's proposal
+to chip integration.
 
 ## Building and testing
 
@@ -67,12 +101,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
-unit benches, the unknown-output check, the flow through placement with its own
-checks, the equivalence of the placed netlist with the RTL, the early sign-off on the
-placed layout and the floorplan check. `make bench` runs the top-level bench alone,
-`make views` builds the layout and the hand-off views, and `make signoff` rebuilds
-everything, runs the whole sign-off and then the project's own checks.
+It runs the sign-off command's lock, design and bench checks on release 1.0, builds the
+release 1.1 sources and runs the same checks with mutants and coverage on them, runs the
+unit benches, the unknown-output check on both releases, the flow through placement
+with its own checks, the equivalence of the placed netlist with the RTL, the early
+sign-off on the placed layout and the floorplan check. Release 1.0's mutants and
+coverage cannot change, since its RTL and bench are frozen, so CI runs them on release
+1.1, whose bench holds all of 1.0's. `make bench` runs the top-level bench alone,
+`make views` and `make eco-views` build the layouts and hand-off views of releases 1.0
+and 1.1, and `make signoff` rebuilds both from a clean checkout, runs the whole
+sign-off of each (signoff/bert_rx.toml, signoff/bert_rx_1_1.toml) and then the
+project's own checks and the synthesized netlists' equivalence with their RTL.
 
 The project needs the ASAP7 kit and the flow scripts' platform (through `$PDK_ROOT` and
 `$FLOW_HOME`), Verilator, Yosys, OpenROAD and KLayout, the sign-off command `signoff`,
@@ -91,6 +130,7 @@ with their versions and the steps they run. Every build result is made under `bu
 | flow/ | layout scripts by stage |
 | tools/ | tool-specific command lines and scripts |
 | scripts/ | checks and build scripts |
-| signoff/ | sign-off configuration and locked limits; a pending list only while an item is open |
+| signoff/ | sign-off configurations of both releases and the locked limits; a pending list only while an item is open |
 | doc/ | plan (the specification), interface, integration notes, clock insertion and PHY lane tables, design review, release note |
+| eco/ | changes made as ECOs on a released database: RTL and bench patches and layout steps |
 | runs/ | run table and run records |
