@@ -4,9 +4,10 @@
 Release 1.1 adds ERRORED_LANES to error-log record bits 312:309 (plan, section "Release
 1.1: errored lanes"). It was made as an ECO on release 1.0's routed database, which
 ``make`` rebuilt byte for byte (the routed DEF's SHA-256 equals the one in run 007's
-report, whose layout runs 009 and 010 rebuilt byte for byte). This record covers the ECO, its whole sign-off (run 011), CI
-(run 012) and the further DRC draws on the 1.1 layout (run 013), all at commit 9afcf84
-or later commits that changed no input of the layout. Release 1.1 is commit fc93014,
+report, whose layout runs 009 and 010 rebuilt byte for byte). This record covers the
+ECO, its whole sign-off (run 011), CI (runs 012 and 016) and the further DRC draws on
+the 1.1 layout (run 013), at commit 9afcf84 or later commits that changed no input of
+the layout. Release 1.1 is commit fc93014,
 which rebuilt the same files in runs 014 and 015 (runs/010).
 
 The change
@@ -158,8 +159,8 @@ The own checks on the 1.1 layout passed: floorplan (54 items), SLVT share 5.79% 
 1.0's), unknown outputs after reset on the patched RTL, and the scan flush of all 21
 chains. In the clock insertion table six entries moved by 0.1 ps.
 
-CI (run 012)
-------------
+CI (runs 012 and 016)
+----------------------
 
 ``.ci/run`` in a fresh clone of commit 9afcf84 outside the project's folder, with an
 empty HOME, passed all 16 steps in 22 minutes 53 seconds. The machine was loaded
@@ -175,8 +176,21 @@ each. The steps that took time:
    sign-off early on the placed layout                             460 s
 
 The change added the 1.1 sources and cases and the 1.1 design and bench checks (about
-1.5 minutes), and took 1.0's mutants and coverage out. On a quiet machine the run
-should come back under 20 minutes, but that was not measured in this session.
+1.5 minutes), and took 1.0's mutants and coverage out.
+
+CI ran again (run 016) in a fresh clone of commit b989411, the commit after the release
+runs, with an empty HOME and nothing else running on the machine. All 16 steps passed in
+17 minutes 7 seconds, within the 20-minute aim:
+
+.. code-block:: text
+
+   sign-off lock, design, bench (release 1.0)                      46 s
+   release 1.1 sources and cases                                    28 s
+   release 1.1 sign-off lock, design, bench, mutants, coverage     423 s
+   flow through placement                                            60 s
+   sign-off early on the placed layout                             376 s
+   16 passed, 0 failed
+   real 17m7.159s
 
 Further DRC draws (run 013)
 ---------------------------
@@ -244,6 +258,5 @@ What was not checked
 --------------------
 
 - DRC of the 161 windows left unchecked above.
-- CI's time on a quiet machine.
 - No mutant of the sign-off's draw lies in the new logic; its test rests on the planted
   faults above.

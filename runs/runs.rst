@@ -174,3 +174,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0
      - 18,697
      - 50,951 / 57,480
+   * - :doc:`016 <009-errored-lanes-eco>`, CI in a fresh clone of commit b989411 on a quiet machine
+     - through placement, 16 steps passed in 17 min 7 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 50,685 / not counted

@@ -85,9 +85,9 @@ sign-off configuration and its runs.
 
 Open: DRC has checked 255 of the die's 416 windows on the release 1.1 layout and 84 on
 release 1.0's. The sign-off's drc check runs the kit's deck on a fifth of the windows a
-run, drawn by its seed with a weight, and 16 draws reached only 281 windows, so the
-rest stays unchecked (runs/009). CI took 22 minutes 53 seconds on a loaded machine
-(run 012), over its 20-minute aim, and was not timed on a quiet one. Known weaknesses:
+run, drawn anew by each seed; the draws overlap, and 16 draws reached only 281 windows,
+so the rest stays unchecked (runs/009). CI passed in 17 minutes 7 seconds on a quiet
+machine (run 016) and in 22 minutes 53 seconds on a loaded one (run 012). Known weaknesses:
 the SRAM views are typical only; the equivalence proofs hold with scan_en at 0; no
 mutant of the draw lies in the release 1.1 logic; mutant 9 shortens a lane's recovery
 in a way no check from the ports can see, and mutants 90, 97 and 100 change no register
