@@ -3,8 +3,8 @@
 
 The drc check of a die this large runs the deck on a fifth of its windows, drawn by the run's seed,
 and leaves one clipped GDS file for each window it ran in its drc folder. The die is cut into 16 x 26
-windows (the 416 that the check's note counts). A clip holds the shapes that reach into its window and
-a margin of about 2 um, so the middle of its small shapes lies inside its own window.
+windows (the 416 that the check's note counts). A clip keeps whole the wires and cells that reach into
+its window, but its vias only within about 0.6 um of it, so the vias place it.
 """
 
 import argparse
@@ -16,7 +16,9 @@ import klayout.db as db
 
 COLUMNS = 16
 ROWS = 26
-SMALL_UM = 1.5
+# V1 to V4 in the kit's GDS layer map
+VIA_LAYERS = (21, 25, 35, 45)
+MARGIN_UM = 0.7
 
 
 def die_size(def_path):
@@ -34,20 +36,24 @@ def window_of(gds_path, width, height):
     layout = db.Layout()
     layout.read(str(gds_path))
     top = layout.top_cell()
-    box = db.Box()
-    for layer in layout.layer_indexes():
-        for shape in top.shapes(layer).each():
-            bbox = shape.bbox()
-            if bbox.width() * layout.dbu <= SMALL_UM and bbox.height() * layout.dbu <= SMALL_UM:
-                box += bbox
+    box = db.DBox()
+    for number in VIA_LAYERS:
+        layer = layout.find_layer(number, 0)
+        if layer is not None:
+            box += db.Region(top.begin_shapes_rec(layer)).bbox().to_dtype(layout.dbu)
     if box.empty():
-        raise ValueError(f"{gds_path} holds no small shape to place it by")
-    middle = box.to_dtype(layout.dbu).center()
-    column = int(middle.x // (width / COLUMNS))
-    row = int(middle.y // (height / ROWS))
-    if not (0 <= column < COLUMNS and 0 <= row < ROWS):
-        raise ValueError(f"{gds_path} lies outside the die")
-    return column, row
+        raise ValueError(f"{gds_path} holds no via to place it by")
+
+    # exactly one window, grown by the margin, must hold every via
+    step_x = width / COLUMNS
+    step_y = height / ROWS
+    columns = [c for c in range(COLUMNS)
+               if box.left >= c * step_x - MARGIN_UM and box.right <= (c + 1) * step_x + MARGIN_UM]
+    rows = [r for r in range(ROWS)
+            if box.bottom >= r * step_y - MARGIN_UM and box.top <= (r + 1) * step_y + MARGIN_UM]
+    if len(columns) != 1 or len(rows) != 1:
+        raise ValueError(f"the vias of {gds_path} ({box}) fit no single window")
+    return columns[0], rows[0]
 
 
 def main():
@@ -69,7 +75,11 @@ def main():
             print(f"FAIL drc_windows: {folder} has {len(files)} windows but {len(reports)} deck reports, "
                   f"so its run did not finish")
             return 1
-        windows = {window_of(path, width, height) for path in files}
+        try:
+            windows = {window_of(path, width, height) for path in files}
+        except ValueError as error:
+            print(f"FAIL drc_windows: {error}")
+            return 1
         if len(windows) != len(files):
             print(f"FAIL drc_windows: {len(files)} files of {folder} fall into only {len(windows)} windows")
             return 1
