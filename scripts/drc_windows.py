@@ -8,6 +8,7 @@ its window, but its vias only within about 0.6 um of it, so the vias place it.
 """
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -29,6 +30,48 @@ def die_size(def_path):
         raise ValueError(f"no UNITS or DIEAREA line in {def_path}")
     scale = float(units.group(1))
     return float(area.group(1)) / scale, float(area.group(2)) / scale
+
+
+# cells that carry no logic: fill, decap and well taps
+NON_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
+def window_contents(def_path, width, height):
+    """For each window, the number of logic cells whose origin lies in it and the share of it under
+    SRAM macros (sizes from the macros' LEF in the flow's platform)."""
+    sizes = {}
+    for lef in sorted((Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef").glob("fake*.lef")):
+        text = lef.read_text(errors="replace")
+        for name, w, h in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M | re.S):
+            sizes[name] = (float(w), float(h))
+    text = Path(def_path).read_text(errors="replace")
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not block:
+        raise ValueError(f"no COMPONENTS in {def_path}")
+    step_x = width / COLUMNS
+    step_y = height / ROWS
+    logic = {}
+    covered = {}
+    parsed = 0
+    for master, x, y in re.findall(r"^\s*- \S+ (\S+)[^;]*?\( (-?\d+) (-?\d+) \)[^;]*;", block.group(1), re.M):
+        parsed += 1
+        x, y = float(x) / scale, float(y) / scale
+        if master in sizes:
+            w, h = sizes[master]
+            for c in range(COLUMNS):
+                for r in range(ROWS):
+                    dx = min(x + w, (c + 1) * step_x) - max(x, c * step_x)
+                    dy = min(y + h, (r + 1) * step_y) - max(y, r * step_y)
+                    if dx > 0 and dy > 0:
+                        covered[(c, r)] = covered.get((c, r), 0.0) + dx * dy / (step_x * step_y)
+        elif not NON_LOGIC.match(master):
+            key = (min(int(x / step_x), COLUMNS - 1), min(int(y / step_y), ROWS - 1))
+            logic[key] = logic.get(key, 0) + 1
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    if parsed != count:
+        raise ValueError(f"{def_path}: read {parsed} of its {count} components")
+    return logic, covered
 
 
 def window_of(gds_path, width, height):
@@ -61,6 +104,8 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path, help="drc folders of sign-off runs (OUT/drc)")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the layout, for the die size")
     parser.add_argument("--map", type=Path, help="file that takes a map of the windows, north up")
+    parser.add_argument("--describe", action="store_true",
+                        help="list each unchecked window with its logic cells and its share under SRAM macros")
     args = parser.parse_args()
 
     width, height = die_size(args.def_path)
@@ -94,6 +139,18 @@ def main():
             lines.append(f"{row:2d} " + "".join("#" if (column, row) in checked else "." for column in range(COLUMNS)))
         lines.append("   " + "".join(str(column % 10) for column in range(COLUMNS)))
         args.map.write_text("\n".join(lines) + "\n")
+
+    if args.describe:
+        try:
+            logic, covered = window_contents(args.def_path, width, height)
+        except (ValueError, KeyError) as error:
+            print(f"FAIL drc_windows: {error}")
+            return 1
+        for column in range(COLUMNS):
+            for row in range(ROWS):
+                if (column, row) not in checked:
+                    print(f"unchecked ({column},{row}): {logic.get((column, row), 0)} logic cells, "
+                          f"{100 * min(covered.get((column, row), 0.0), 1.0):.0f}% under SRAM")
 
     total = COLUMNS * ROWS
     if len(checked) < total:
