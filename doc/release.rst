@@ -29,10 +29,11 @@ Estimated or unchecked
 
 Everything listed for release 1.0 below holds for release 1.1 too, and further:
 
-- DRC covered 255 of the die's 416 windows. The sign-off's default draw and eight
-  further seeds each ran the deck on 84 windows and found no violation. The other 161
-  windows, among them five of the sixteen that hold new cells, were not checked by the
-  deck.
+- DRC covered 386 of the die's 416 windows. The sign-off's default draw and 38 seeds
+  each ran the deck on 84 windows and found no violation (run 017, runs/011). Every
+  window that holds a new cell was checked. The other 30 windows, 15 of them half or
+  more under SRAM macros, 5 with fill, decap and taps alone, and 10 with at most 12
+  logic cells each, were not checked by the deck.
 - No mutant of the sign-off's draw lies in the new logic. The bench's errored-lanes
   cases test it instead, and the bench failed on each of four faults planted by hand
   in copies of the RTL (runs/009).

@@ -183,3 +183,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - not routed
      - not measured
      - 50,685 / not counted
+   * - :doc:`017 <011-drc-window-coverage>`, drc check on the 1.1 layout with the default draw and 38 seeds
+     - 39 drc runs, all passed; 386 of 416 windows checked
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in the windows checked
+     - 18,697
+     - 50,951 / 57,480
