@@ -29,10 +29,10 @@ Estimated or unchecked
 
 Everything listed for release 1.0 below holds for release 1.1 too, and further:
 
-- DRC covered 386 of the die's 416 windows. The sign-off's default draw and 38 seeds
-  each ran the deck on 84 windows and found no violation (run 017, runs/011). Every
-  window that holds a new cell was checked. The other 30 windows, 15 of them half or
-  more under SRAM macros, 5 with fill, decap and taps alone, and 10 with at most 12
+- DRC covered 394 of the die's 416 windows. The sign-off's default draw and 42 seeds
+  each ran the deck on 84 windows and found no violation (runs 017 and 018, runs/011).
+  Every window that holds a new cell was checked. The other 22 windows, 10 of them half
+  or more under SRAM macros, 4 with fill, decap and taps alone, and 8 with at most 12
   logic cells each, were not checked by the deck.
 - No mutant of the sign-off's draw lies in the new logic. The bench's errored-lanes
   cases test it instead, and the bench failed on each of four faults planted by hand

@@ -7,7 +7,8 @@ windows; --seed draws others"). Run 013 had checked 255 windows of the release 1
 layout. Run 017 ran the check on the same layout with 30 seeds chosen to reach
 the windows that run 013 had missed, and with run 011's default draw and run 013's seeds
 1 to 8 once more, so that every window counted below was checked by a run whose folder
-was there to be counted.
+was there to be counted. Run 018 then ran four more seeds, chosen by probe draws
+of seeds 281 to 367 (section "Further seeds").
 
 The layout is the one that commit fc93014 builds: ``make eco-gds`` rebuilt it from a
 clean build folder in 13 minutes, with routed DEF SHA-256 39a0c48f... and GDS
@@ -189,49 +190,95 @@ their logic cells (every cell but fill, decap and taps, by origin) and their sha
 SRAM macros; it fails unless it reads every component of the DEF, and did on a DEF whose
 component count was raised by one.
 
+Further seeds (run 018)
+-----------------------
+
+Probe runs as above, on this machine and the same layout, of seeds 281 to 367 gave 87
+draws; a probe of seed 20 drew the same 84 windows as its full run. Of the 30 windows
+that run 017 left, the probed seeds 295, 296, 310 and 326 each drew two. Run 018 ran the
+check with those 4 seeds in full, ``-j 3``, four at a time:
+
+.. code-block:: text
+
+   seed 295: pass, 3 of 3 items, drc_violations 0, stock markers 52,014, 2248 s
+   seed 296: pass, 3 of 3 items, drc_violations 0, stock markers 48,399, 2250 s
+   seed 310: pass, 3 of 3 items, drc_violations 0, stock markers 50,743, 2176 s
+   seed 326: pass, 3 of 3 items, drc_violations 0, stock markers 47,758, 2321 s
+
+The window count over run 017's 39 folders and these 4, in that order, ends:
+
+.. code-block:: text
+
+   drc_1_1_seed295/drc: 84 windows, 2 not in an earlier folder
+   drc_1_1_seed296/drc: 84 windows, 2 not in an earlier folder
+   drc_1_1_seed310/drc: 84 windows, 2 not in an earlier folder
+   drc_1_1_seed326/drc: 84 windows, 2 not in an earlier folder
+   FAIL drc_windows: 394 of 416 windows checked, 22 never
+
+.. code-block:: text
+
+   25 #..##...#######.
+   24 ########.###.###
+   23 ######.########.
+   22 ################
+   21 ################
+   20 ####.###########
+   19 .###############
+   18 .###############
+   17 ################
+   16 ################
+   15 ################
+   14 ################
+   13 ################
+   12 ################
+   11 ################
+   10 ################
+    9 ###############.
+    8 ###############.
+    7 ################
+    6 ###############.
+    5 ###############.
+    4 ################
+    3 ################
+    2 #####.#########.
+    1 .####.##.#######
+    0 ################
+      0123456789012345
+
 What was not checked
 --------------------
 
-- 30 windows of the release 1.1 layout were never checked by the deck:
+- 22 windows of the release 1.1 layout were never checked by the deck:
 
   .. code-block:: text
 
-     ( 0, 1)  logic cells  11  under SRAM   1%
-     ( 0,18)  logic cells  11  under SRAM   0%
-     ( 0,19)  logic cells   7  under SRAM   0%
-     ( 1,25)  logic cells   0  under SRAM   0%
-     ( 2,25)  logic cells   0  under SRAM   0%
-     ( 4, 2)  logic cells   0  under SRAM  93%
-     ( 4,20)  logic cells   4  under SRAM   0%
-     ( 4,25)  logic cells   0  under SRAM  71%
-     ( 5, 1)  logic cells   0  under SRAM  78%
-     ( 5, 2)  logic cells   7  under SRAM  78%
-     ( 5, 8)  logic cells   8  under SRAM  78%
-     ( 5,25)  logic cells   0  under SRAM  59%
-     ( 6,23)  logic cells   0  under SRAM   0%
-     ( 6,25)  logic cells   2  under SRAM   0%
-     ( 7,25)  logic cells   4  under SRAM   0%
-     ( 8, 1)  logic cells   0  under SRAM   0%
-     ( 8,23)  logic cells   1  under SRAM   0%
-     ( 8,24)  logic cells   2  under SRAM   0%
-     ( 9, 1)  logic cells   0  under SRAM   0%
-     (12,24)  logic cells   0  under SRAM 100%
-     (13,25)  logic cells   1  under SRAM   4%
-     (14,21)  logic cells   0  under SRAM  93%
-     (15, 2)  logic cells   0  under SRAM  78%
-     (15, 5)  logic cells   0  under SRAM  78%
-     (15, 6)  logic cells   0  under SRAM  78%
-     (15, 8)  logic cells   0  under SRAM  72%
-     (15, 9)  logic cells  12  under SRAM   0%
-     (15,19)  logic cells   0  under SRAM  78%
-     (15,23)  logic cells   0  under SRAM  78%
-     (15,25)  logic cells   0  under SRAM  59%
+     ( 0, 1)  logic cells  11  under SRAM   1%  drawn by probe seeds: 306, 334
+     ( 0,18)  logic cells  11  under SRAM   0%  drawn by probe seeds: 338, 340, 346
+     ( 0,19)  logic cells   7  under SRAM   0%  drawn by probe seeds: 341
+     ( 1,25)  logic cells   0  under SRAM   0%  drawn by probe seeds: 286
+     ( 2,25)  logic cells   0  under SRAM   0%  drawn by probe seeds: none
+     ( 4,20)  logic cells   4  under SRAM   0%  drawn by probe seeds: 311, 339
+     ( 5, 1)  logic cells   0  under SRAM  78%  drawn by probe seeds: 336, 356
+     ( 5, 2)  logic cells   7  under SRAM  78%  drawn by probe seeds: none
+     ( 5,25)  logic cells   0  under SRAM  59%  drawn by probe seeds: 333, 353
+     ( 6,23)  logic cells   0  under SRAM   0%  drawn by probe seeds: 332, 347
+     ( 6,25)  logic cells   2  under SRAM   0%  drawn by probe seeds: 281
+     ( 7,25)  logic cells   4  under SRAM   0%  drawn by probe seeds: 367
+     ( 8, 1)  logic cells   0  under SRAM   0%  drawn by probe seeds: none
+     ( 8,24)  logic cells   2  under SRAM   0%  drawn by probe seeds: none
+     (12,24)  logic cells   0  under SRAM 100%  drawn by probe seeds: 360
+     (15, 2)  logic cells   0  under SRAM  78%  drawn by probe seeds: 324
+     (15, 5)  logic cells   0  under SRAM  78%  drawn by probe seeds: 334
+     (15, 6)  logic cells   0  under SRAM  78%  drawn by probe seeds: 333
+     (15, 8)  logic cells   0  under SRAM  72%  drawn by probe seeds: 284, 307, 357
+     (15, 9)  logic cells  12  under SRAM   0%  drawn by probe seeds: none
+     (15,23)  logic cells   0  under SRAM  78%  drawn by probe seeds: 298
+     (15,25)  logic cells   0  under SRAM  59%  drawn by probe seeds: 283, 317
 
-  Fifteen of them lie half or more under an SRAM macro, and 13 of those hold no logic
-  cell ((5,2) holds 7 and (5,8) holds 8); five hold only fill, decap and taps; ten more
-  hold 1 to 12 logic cells ((0,1): 11, (0,18): 11, (0,19): 7, (4,20): 4, (6,25): 2,
-  (7,25): 4, (8,23): 1, (8,24): 2, (13,25): 1, (15,9): 12). The last four seeds of the
-  list added two windows a run each, and four windows were drawn in none of 273 probe
-  draws, so checking the rest through the seed would take many more runs of about two
-  core-hours each. They stay open, and the drc check's pass on release 1.1 rests on the
-  386 windows above.
+  10 of them lie half or more under an SRAM macro, 9 of those with no logic cell; 4 hold
+  only fill, decap and taps; 8 more hold 1 to 12 logic cells. 17 of the 22 were drawn by
+  at least one probe of seeds 281 to 367, and the list names those seeds, which are the
+  next to run in full; the other 5 were drawn by none of these 87 probes. The last runs
+  added about 2 windows a run, so checking the rest through the seed takes many more
+  runs of about two core-hours each. They stay open, and the drc check's pass on release
+  1.1 rests on the 394 windows above.

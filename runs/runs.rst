@@ -192,3 +192,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0 in the windows checked
      - 18,697
      - 50,951 / 57,480
+   * - :doc:`018 <011-drc-window-coverage>`, drc check on the 1.1 layout with four seeds chosen by probe draws
+     - four drc runs, all passed; 394 of 416 windows checked with run 017's
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in the windows checked
+     - 18,697
+     - 50,951 / 57,480

@@ -27,9 +27,9 @@ release holds and what is estimated or unchecked.
 
 ## Release 1.1: targets and results
 
-Figures from runs 011, 014, 015 and 017 on the layout that commit `fc93014` builds (the
-same files in each run). The outline, utilization and the synthesis of release 1.0 are as in
-the release 1.0 table below; the frozen check holds the outline.
+Figures from runs 011, 014, 015, 017 and 018 on the layout that commit `fc93014` builds
+(the same files in each run). The outline, utilization and the synthesis of release 1.0
+are as in the release 1.0 table below; the frozen check holds the outline.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,7 +45,7 @@ the release 1.0 table below; the frozen check holds the outline.
 | Static IR drop per rail (SS) | at most 2% | 1.16% (VDD), 1.11% (VSS) | sign-off `ir` |
 | Coverage of lines and branches | at least 90% | 98.2%, 97.9% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| DRC | no violation in any window | none in the 386 of 416 windows checked; 30 not checked | sign-off `drc`, default draw and 38 seeds (run 017), scripts/drc_windows.py |
+| DRC | no violation in any window | none in the 394 of 416 windows checked; 22 not checked | sign-off `drc`, default draw and 42 seeds (runs 017 and 018), scripts/drc_windows.py |
 
 ## Release 1.0: targets and results
 
@@ -84,16 +84,17 @@ routing and GDS, the ECO stage, the hand-off views with the integration notes an
 PHY lane table, release 1.0 and its runs, and release 1.1 with its ECO, its own
 sign-off configuration and its runs.
 
-Open: DRC has checked 386 of the die's 416 windows on the release 1.1 layout, with no
+Open: DRC has checked 394 of the die's 416 windows on the release 1.1 layout, with no
 violation, and 84 on release 1.0's. The sign-off's drc check runs the kit's deck on a
 fifth of the windows a run, drawn anew by each seed and weighted so that windows of fill
-alone or under the SRAM macros are rarely drawn. Run 017 ran it with the default draw
-and 38 seeds, the later ones chosen to reach unchecked windows, and its last seeds added
-about two windows a run of about two core-hours; the other 30 windows stay unchecked
-(runs/011). Every window that holds a cell added by the ECO was checked. CI passed in 17
-minutes 7 seconds on a quiet machine (run 016) and in 22 minutes 53 seconds on a loaded
-one (run 012). Known weaknesses: the SRAM views are typical only; the equivalence proofs
-hold with scan_en at 0; no mutant of the draw lies in the release 1.1 logic; mutant 9
+alone or under the SRAM macros are rarely drawn. Runs 017 and 018 ran it with the
+default draw and 42 seeds, the later ones chosen by probe draws to reach unchecked
+windows, and the last seeds added about two windows a run of about two core-hours; the
+other 22 windows stay unchecked (runs/011), and probes found seeds that draw 17 of them.
+Every window that holds a cell added by the ECO was checked. CI passed in 17 minutes 7
+seconds on a quiet machine (run 016) and in 22 minutes 53 seconds on a loaded one (run
+012). Known weaknesses: the SRAM views are typical only; the equivalence proofs hold
+with scan_en at 0; no mutant of the draw lies in the release 1.1 logic; mutant 9
 shortens a lane's recovery in a way no check from the ports can see, and mutants 90, 97
 and 100 change no register but stay survivors in the check's own count; the locked
 limits give the lane budgets against the pin only in mode `func`; the tiling of four
