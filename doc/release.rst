@@ -29,11 +29,11 @@ Estimated or unchecked
 
 Everything listed for release 1.0 below holds for release 1.1 too, and further:
 
-- DRC covered 394 of the die's 416 windows. The sign-off's default draw and 42 seeds
-  each ran the deck on 84 windows and found no violation (runs 017 and 018, runs/011).
-  Every window that holds a new cell was checked. The other 22 windows, 10 of them half
-  or more under SRAM macros, 4 with fill, decap and taps alone, and 8 with at most 12
-  logic cells each, were not checked by the deck.
+- DRC was run on every one of the die's 416 windows, each at least once. The sign-off's
+  drc check runs the deck on 84 windows a run, drawn by its seed; its default draw and
+  59 seeds, the later ones chosen by probe draws, found no violation (runs 017 to 019,
+  runs/011). Each window was checked as a clip, with the SRAM macros as black boxes,
+  and the markers of the 15 rules that stock blocks break too were not judged.
 - No mutant of the sign-off's draw lies in the new logic. The bench's errored-lanes
   cases test it instead, and the bench failed on each of four faults planted by hand
   in copies of the RTL (runs/009).

@@ -252,13 +252,13 @@ The draw is weighted, not a partition: starting runs of seeds 1 to 15 and stoppi
 each once its windows were cut showed 281 different windows in 16 draws, with each of
 the last seeds adding two to six. Windows over the SRAM columns and the east edge are
 drawn rarely or not at all. Every window would take many more runs of the deck, each
-about 2.5 core-hours, so full coverage is open. Runs 017 and 018 (runs/011) ran the check
-with further seeds on the same layout.
+about 2.5 core-hours, so full coverage was open here. Runs 017 to 019 (runs/011) ran the
+check with further seeds on the same layout until every window had been checked.
 
 What was not checked
 --------------------
 
-- DRC of the 161 windows left unchecked above; runs 017 and 018 (runs/011) checked
-  394 windows in all, and 22 stay unchecked.
+- DRC of the 161 windows left unchecked above; runs 017 to 019 (runs/011) checked
+  them later, and all 416 windows in all, with no violation.
 - No mutant of the sign-off's draw lies in the new logic; its test rests on the planted
   faults above.

@@ -8,7 +8,9 @@ layout. Run 017 ran the check on the same layout with 30 seeds chosen to reach
 the windows that run 013 had missed, and with run 011's default draw and run 013's seeds
 1 to 8 once more, so that every window counted below was checked by a run whose folder
 was there to be counted. Run 018 then ran four more seeds, chosen by probe draws
-of seeds 281 to 367 (section "Further seeds").
+of seeds 281 to 367 (section "Further seeds"), and run 019 the last 17, chosen by probe
+draws of seeds 368 to 1119, after which every one of the 416 windows had been checked
+by a run that passed (section "The last seeds").
 
 The layout is the one that commit fc93014 builds: ``make eco-gds`` rebuilt it from a
 clean build folder in 13 minutes, with routed DEF SHA-256 39a0c48f... and GDS
@@ -245,40 +247,109 @@ The window count over run 017's 39 folders and these 4, in that order, ends:
     0 ################
       0123456789012345
 
+The last seeds (run 019)
+------------------------
+
+Probe runs as above, on the same machine and layout, of seeds 368 to 559, 562 and 1000
+to 1119 gave 313 more draws (the probes of seeds 560 and 561 were stopped before their
+clips were written and count for nothing). In all 401 probe draws on this machine (seed
+20 and seeds 281 to 1119 as listed), every window was drawn at least once: 2 windows in
+one draw, 21 in two to four, 142 in five to 19, 57 in 20 to 49, 31 in 50 to 99 and 163
+in 100 or more. Window (8, 1), which holds only decap cells and taps, was drawn by 4
+(seeds 538, 548, 1015 and 1059). Taking again the probed seed that added the most
+unchecked windows gave, in order, seeds 333, 334, 281, 283, 284, 286, 298, 371, 324,
+332, 336, 437, 341, 360, 367, 408 and 538. Run 019 ran them in full, ``-j 3`` four at a
+time, and seed 538 alone with ``-j 12``.
+
+The first starts of seeds 333, 334, 281 and 283 stopped after about 30 minutes, and that
+of seed 284 at once, with "No space left on device": the folders of the stopped probe
+runs, about 0.75 GB each, had filled the disk. Those folders were removed, each later probe's folder was
+removed once its clips had been placed, and the five seeds were run again from the
+start into emptied folders; only the second runs are counted. A run of seed 338 was
+stopped a few minutes in, once seed 437, which draws its one unchecked window and one
+more, had been probed.
+
+.. code-block:: text
+
+   seed 333: pass, 3 of 3 items, drc_violations 0, stock markers 54,738, 2412 s
+   seed 334: pass, 3 of 3 items, drc_violations 0, stock markers 55,491, 2435 s
+   seed 281: pass, 3 of 3 items, drc_violations 0, stock markers 50,370, 2605 s
+   seed 283: pass, 3 of 3 items, drc_violations 0, stock markers 51,604, 2607 s
+   seed 284: pass, 3 of 3 items, drc_violations 0, stock markers 53,488, 2371 s
+   seed 286: pass, 3 of 3 items, drc_violations 0, stock markers 48,670, 2425 s
+   seed 298: pass, 3 of 3 items, drc_violations 0, stock markers 54,246, 2264 s
+   seed 371: pass, 3 of 3 items, drc_violations 0, stock markers 50,613, 2343 s
+   seed 324: pass, 3 of 3 items, drc_violations 0, stock markers 48,466, 1995 s
+   seed 332: pass, 3 of 3 items, drc_violations 0, stock markers 51,078, 1896 s
+   seed 336: pass, 3 of 3 items, drc_violations 0, stock markers 51,051, 1925 s
+   seed 437: pass, 3 of 3 items, drc_violations 0, stock markers 50,893, 1878 s
+   seed 341: pass, 3 of 3 items, drc_violations 0, stock markers 52,242, 2297 s
+   seed 360: pass, 3 of 3 items, drc_violations 0, stock markers 50,904, 2365 s
+   seed 367: pass, 3 of 3 items, drc_violations 0, stock markers 50,779, 2377 s
+   seed 408: pass, 3 of 3 items, drc_violations 0, stock markers 54,044, 2346 s
+   seed 538: pass, 3 of 3 items, drc_violations 0, stock markers 52,352,  850 s
+
+Every run names the DEF 39a0c48f... and the GDS c6ccd404... among its inputs. The window
+count over the 43 folders of runs 017 and 018 and these 17, in that order, ends:
+
+.. code-block:: text
+
+   drc_1_1_seed333/drc: 84 windows, 2 not in an earlier folder
+   drc_1_1_seed334/drc: 84 windows, 2 not in an earlier folder
+   drc_1_1_seed281/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed283/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed284/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed286/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed298/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed371/drc: 84 windows, 3 not in an earlier folder
+   drc_1_1_seed324/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed332/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed336/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed437/drc: 84 windows, 2 not in an earlier folder
+   drc_1_1_seed341/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed360/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed367/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed408/drc: 84 windows, 1 not in an earlier folder
+   drc_1_1_seed538/drc: 84 windows, 1 not in an earlier folder
+   PASS drc_windows: all 416 windows checked
+
+The 22 windows that run 018 had left, with their logic cells and share under SRAM
+macros as ``--describe`` gave them there, and the seed whose run checked each first:
+
+.. code-block:: text
+
+   seed 333: (5,25) 0 cells, 59% SRAM; (15,6) 0 cells, 78% SRAM
+   seed 334: (0,1) 11 cells, 1% SRAM; (15,5) 0 cells, 78% SRAM
+   seed 281: (6,25) 2 cells
+   seed 283: (15,25) 0 cells, 59% SRAM
+   seed 284: (15,8) 0 cells, 72% SRAM
+   seed 286: (1,25) 0 cells
+   seed 298: (15,23) 0 cells, 78% SRAM
+   seed 371: (4,20) 4 cells; (8,24) 2 cells; (15,9) 12 cells
+   seed 324: (15,2) 0 cells, 78% SRAM
+   seed 332: (6,23) 0 cells
+   seed 336: (5,1) 0 cells, 78% SRAM
+   seed 437: (0,18) 11 cells; (2,25) 0 cells
+   seed 341: (0,19) 7 cells
+   seed 360: (12,24) 0 cells, 100% SRAM
+   seed 367: (7,25) 4 cells
+   seed 408: (5,2) 7 cells, 78% SRAM
+   seed 538: (8,1) 0 cells
+
+Every window of the map is now ``#``. So the kit's deck, as the drc check runs it, has
+run on every window of the release 1.1 layout, in one to many of 60 runs (the default
+draw and 59 seeds), and none of them found a violation.
+
 What was not checked
 --------------------
 
-- 22 windows of the release 1.1 layout were never checked by the deck:
-
-  .. code-block:: text
-
-     ( 0, 1)  logic cells  11  under SRAM   1%  drawn by probe seeds: 306, 334
-     ( 0,18)  logic cells  11  under SRAM   0%  drawn by probe seeds: 338, 340, 346
-     ( 0,19)  logic cells   7  under SRAM   0%  drawn by probe seeds: 341
-     ( 1,25)  logic cells   0  under SRAM   0%  drawn by probe seeds: 286
-     ( 2,25)  logic cells   0  under SRAM   0%  drawn by probe seeds: none
-     ( 4,20)  logic cells   4  under SRAM   0%  drawn by probe seeds: 311, 339
-     ( 5, 1)  logic cells   0  under SRAM  78%  drawn by probe seeds: 336, 356
-     ( 5, 2)  logic cells   7  under SRAM  78%  drawn by probe seeds: none
-     ( 5,25)  logic cells   0  under SRAM  59%  drawn by probe seeds: 333, 353
-     ( 6,23)  logic cells   0  under SRAM   0%  drawn by probe seeds: 332, 347
-     ( 6,25)  logic cells   2  under SRAM   0%  drawn by probe seeds: 281
-     ( 7,25)  logic cells   4  under SRAM   0%  drawn by probe seeds: 367
-     ( 8, 1)  logic cells   0  under SRAM   0%  drawn by probe seeds: none
-     ( 8,24)  logic cells   2  under SRAM   0%  drawn by probe seeds: none
-     (12,24)  logic cells   0  under SRAM 100%  drawn by probe seeds: 360
-     (15, 2)  logic cells   0  under SRAM  78%  drawn by probe seeds: 324
-     (15, 5)  logic cells   0  under SRAM  78%  drawn by probe seeds: 334
-     (15, 6)  logic cells   0  under SRAM  78%  drawn by probe seeds: 333
-     (15, 8)  logic cells   0  under SRAM  72%  drawn by probe seeds: 284, 307, 357
-     (15, 9)  logic cells  12  under SRAM   0%  drawn by probe seeds: none
-     (15,23)  logic cells   0  under SRAM  78%  drawn by probe seeds: 298
-     (15,25)  logic cells   0  under SRAM  59%  drawn by probe seeds: 283, 317
-
-  10 of them lie half or more under an SRAM macro, 9 of those with no logic cell; 4 hold
-  only fill, decap and taps; 8 more hold 1 to 12 logic cells. 17 of the 22 were drawn by
-  at least one probe of seeds 281 to 367, and the list names those seeds, which are the
-  next to run in full; the other 5 were drawn by none of these 87 probes. The last runs
-  added about 2 windows a run, so checking the rest through the seed takes many more
-  runs of about two core-hours each. They stay open, and the drc check's pass on release
-  1.1 rests on the 394 windows above.
+- No window of the release 1.1 layout is left: each of the 416 was checked at least
+  once (runs 017 to 019). Each window was checked as its clip, with the wires and cells
+  that reach into it; the deck never ran on the whole die in one piece.
+- The markers of the 15 rules that stock blocks break too (47,444 to 57,045 a run) are
+  not judged by the check, here as on any block of the kit, and were not read.
+- The SRAM macros are black boxes with their LEF pins (the check's note), so a window
+  under a macro checks the block's metal around and above the macro's pins and
+  obstructions, not the macro's inside.
+- Release 1.0's layout was checked on the 84 windows of its default draw (runs 009 and
+  010) and on no other; runs 017 to 019 ran on the release 1.1 layout alone.

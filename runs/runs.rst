@@ -201,3 +201,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0 in the windows checked
      - 18,697
      - 50,951 / 57,480
+   * - :doc:`019 <011-drc-window-coverage>`, drc check on the 1.1 layout with 17 seeds chosen by probe draws
+     - 17 drc runs, all passed; all 416 windows checked with runs 017 and 018
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in all 416 windows
+     - 18,697
+     - 50,951 / 57,480

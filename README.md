@@ -27,7 +27,7 @@ release holds and what is estimated or unchecked.
 
 ## Release 1.1: targets and results
 
-Figures from runs 011, 014, 015, 017 and 018 on the layout that commit `fc93014` builds
+Figures from runs 011, 014, 015 and 017 to 019 on the layout that commit `fc93014` builds
 (the same files in each run). The outline, utilization and the synthesis of release 1.0
 are as in the release 1.0 table below; the frozen check holds the outline.
 
@@ -45,7 +45,7 @@ are as in the release 1.0 table below; the frozen check holds the outline.
 | Static IR drop per rail (SS) | at most 2% | 1.16% (VDD), 1.11% (VSS) | sign-off `ir` |
 | Coverage of lines and branches | at least 90% | 98.2%, 97.9% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| DRC | no violation in any window | none in the 394 of 416 windows checked; 22 not checked | sign-off `drc`, default draw and 42 seeds (runs 017 and 018), scripts/drc_windows.py |
+| DRC | no violation in any window | none; all 416 windows checked, each at least once | sign-off `drc`, default draw and 59 seeds (runs 017 to 019), scripts/drc_windows.py |
 
 ## Release 1.0: targets and results
 
@@ -81,17 +81,18 @@ Closed: the specification and review table (with the change's findings 15 to 17)
 full RTL, its reference model and bench (12 runs), the constraints by mode, synthesis
 at the planned size, the floorplan on the agreed outline, grid, scan, clock trees,
 routing and GDS, the ECO stage, the hand-off views with the integration notes and the
-PHY lane table, release 1.0 and its runs, and release 1.1 with its ECO, its own
-sign-off configuration and its runs.
+PHY lane table, release 1.0 and its runs, release 1.1 with its ECO, its own sign-off
+configuration and its runs, and DRC of every window of the release 1.1 layout: the
+sign-off's drc check runs the kit's deck on a fifth of the die's 416 windows a run,
+drawn by its seed and weighted so that windows of fill alone or under the SRAM macros
+are rarely drawn, and runs 017 to 019 ran it with the default draw and 59 seeds, the
+later ones chosen by probe draws, until every window had been checked at least once,
+with no violation (runs/011).
 
-Open: DRC has checked 394 of the die's 416 windows on the release 1.1 layout, with no
-violation, and 84 on release 1.0's. The sign-off's drc check runs the kit's deck on a
-fifth of the windows a run, drawn anew by each seed and weighted so that windows of fill
-alone or under the SRAM macros are rarely drawn. Runs 017 and 018 ran it with the
-default draw and 42 seeds, the later ones chosen by probe draws to reach unchecked
-windows, and the last seeds added about two windows a run of about two core-hours; the
-other 22 windows stay unchecked (runs/011), and probes found seeds that draw 17 of them.
-Every window that holds a cell added by the ECO was checked. CI passed in 17 minutes 7
+Open: release 1.0's layout was checked by DRC on the 84 windows of its default draw
+alone, as its release note says; the further runs were made on the release 1.1 layout.
+The drc check does not judge the markers of the 15 rules that stock blocks of the kit
+break too, and takes the SRAM macros as black boxes. CI passed in 17 minutes 7
 seconds on a quiet machine (run 016) and in 22 minutes 53 seconds on a loaded one (run
 012). Known weaknesses: the SRAM views are typical only; the equivalence proofs hold
 with scan_en at 0; no mutant of the draw lies in the release 1.1 logic; mutant 9
