@@ -256,16 +256,18 @@ clips were written and count for nothing). In all 401 probe draws on this machin
 20 and seeds 281 to 1119 as listed), every window was drawn at least once: 2 windows in
 one draw, 21 in two to four, 142 in five to 19, 57 in 20 to 49, 31 in 50 to 99 and 163
 in 100 or more. Window (8, 1), which holds only decap cells and taps, was drawn by 4
-(seeds 538, 548, 1015 and 1059). Taking again the probed seed that added the most
-unchecked windows gave, in order, seeds 333, 334, 281, 283, 284, 286, 298, 371, 324,
-332, 336, 437, 341, 360, 367, 408 and 538. Run 019 ran them in full, ``-j 3`` four at a
-time, and seed 538 alone with ``-j 12``.
+(seeds 538, 548, 1015 and 1059). The seeds were chosen while the probes went on:
+each was a probed seed that drew windows not yet checked, the one that drew the most
+taken first, and seeds 371 and 437, probed later, took the places of seeds 311 and 338
+because each drew more of them. In the order run, they were 333, 334, 281, 283, 284,
+286, 298, 371, 324, 332, 336, 437, 341, 360, 367, 408 and 538. Run 019 ran them in full,
+``-j 3`` four at a time, and seed 538 alone with ``-j 12``.
 
 The first starts of seeds 333, 334, 281 and 283 stopped after about 30 minutes, and that
 of seed 284 at once, with "No space left on device": the folders of the stopped probe
-runs, about 0.75 GB each, had filled the disk. Those folders were removed, each later probe's folder was
-removed once its clips had been placed, and the five seeds were run again from the
-start into emptied folders; only the second runs are counted. A run of seed 338 was
+runs, about 0.75 GB each, had filled the disk. Those folders were removed, each later
+probe's folder was removed once its clips had been placed, and the five seeds were run
+again from the start into emptied folders; only the second runs are counted. A run of seed 338 was
 stopped a few minutes in, once seed 437, which draws its one unchecked window and one
 more, had been probed.
 
