@@ -192,6 +192,40 @@ runs, with an empty HOME and nothing else running on the machine. All 16 steps p
    16 passed, 0 failed
    real 17m7.159s
 
+The machine was then replaced. On the new one, ``.ci/run`` in a fresh clone of commit
+f035437 with an empty HOME and nothing else running passed all 16 steps in 1,245 s
+(20 minutes 45 seconds), over the 20-minute aim. The slow steps had grown by 16 to 27%:
+
+.. code-block:: text
+
+   sign-off lock, design, bench (release 1.0)                      58 s
+   release 1.1 sources and cases                                    37 s
+   release 1.1 sign-off lock, design, bench, mutants, coverage     523 s
+   flow through placement                                            76 s
+   sign-off early on the placed layout                             437 s
+
+Since commit 9403107, ``scripts/ci.py`` runs the first six steps in order and then two
+lanes side by side: the release checks (both releases' lock, design and bench checks,
+the 1.1 sources, its unknown-output check, mutants and coverage, four sign-off threads)
+and the layout checks (placement with eight threads, then its checks, the placed
+equivalence, the early sign-off with four threads and the floorplan checks). The lanes
+read nothing of each other's results. Each step's output is printed whole when the step
+ends. On a runner with steps ``true``, ``false`` and ``true`` in one lane and one in the
+other, it passed 3, failed the second and counted the third as failed (exit 1), and a
+failing first step counted every lane step as failed. In a fresh clone of commit
+9403107 on the same machine, with an empty HOME and nothing else running, CI (run 020)
+passed all 16 steps in 599 s (9 minutes 59 seconds): 34 s for the first steps, then
+547 s for the release lane and 564 s for the layout lane, side by side:
+
+.. code-block:: text
+
+   sign-off lock, design, bench (release 1.0)                      44 s
+   release 1.1 sources and cases                                    22 s
+   release 1.1 sign-off lock, design, bench, mutants, coverage     481 s
+   flow through placement                                            59 s
+   sign-off early on the placed layout                             438 s
+   16 passed, 0 failed
+
 Further DRC draws (run 013)
 ---------------------------
 

@@ -210,3 +210,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0 in all 416 windows
      - 18,697
      - 50,951 / 57,480
+   * - :doc:`020 <009-errored-lanes-eco>`, CI in a fresh clone of commit 9403107 on a quiet replacement machine, two lanes side by side
+     - through placement, 16 steps passed in 9 min 59 s (20 min 45 s one after another, commit f035437)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 50,685 / not counted

@@ -92,9 +92,10 @@ with no violation (runs/011).
 Open: release 1.0's layout was checked by DRC on the 84 windows of its default draw
 alone, as its release note says; the further runs were made on the release 1.1 layout.
 The drc check does not judge the markers of the 15 rules that stock blocks of the kit
-break too, and takes the SRAM macros as black boxes. CI passed in 17 minutes 7
-seconds on a quiet machine (run 016) and in 22 minutes 53 seconds on a loaded one (run
-012). Known weaknesses: the SRAM views are typical only; the equivalence proofs hold
+break too, and takes the SRAM macros as black boxes. CI passed in 9 minutes 59
+seconds on this machine with nothing else running (run 020, commit 9403107), its release
+and layout checks side by side; one after another its steps took 20 minutes 45 seconds
+here, and 17 minutes 7 seconds on the machine before (run 016). Known weaknesses: the SRAM views are typical only; the equivalence proofs hold
 with scan_en at 0; no mutant of the draw lies in the release 1.1 logic; mutant 9
 shortens a lane's recovery in a way no check from the ports can see, and mutants 90, 97
 and 100 change no register but stay survivors in the check's own count; the locked
@@ -107,17 +108,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on release 1.0, builds the
-release 1.1 sources and runs the same checks with mutants and coverage on them, runs the
-unit benches, the unknown-output check on both releases, the flow through placement
-with its own checks, the equivalence of the placed netlist with the RTL, the early
-sign-off on the placed layout and the floorplan check. Release 1.0's mutants and
-coverage cannot change, since its RTL and bench are frozen, so CI runs them on release
-1.1, whose bench holds all of 1.0's. `make bench` runs the top-level bench alone,
-`make views` and `make eco-views` build the layouts and hand-off views of releases 1.0
-and 1.1, and `make signoff` rebuilds both from a clean checkout, runs the whole
-sign-off of each (signoff/bert_rx.toml, signoff/bert_rx_1_1.toml) and then the
-project's own checks and the synthesized netlists' equivalence with their RTL.
+It first runs the model's self-test, rebuilds the cases, and runs the unit benches and
+the unknown-output check. Two lanes then run side by side (scripts/ci.py). One runs the
+sign-off command's lock, design and bench checks on release 1.0, builds the release 1.1
+sources and runs its unknown-output check and the same sign-off checks with mutants and
+coverage on it. The other runs the flow through placement with its own checks, the
+equivalence of the placed netlist with the RTL, the early sign-off on the placed layout
+and the floorplan check. Release 1.0's mutants and coverage cannot change, since its RTL
+and bench are frozen, so CI runs them on release 1.1, whose bench holds all of 1.0's.
+`make bench` runs the top-level bench alone, `make views` and `make eco-views` build the
+layouts and hand-off views of releases 1.0 and 1.1, and `make signoff` rebuilds both
+from a clean checkout, runs the whole sign-off of each (signoff/bert_rx.toml,
+signoff/bert_rx_1_1.toml) and then the project's own checks and the synthesized
+netlists' equivalence with their RTL.
 
 The project needs the ASAP7 kit and the flow scripts' platform (through `$PDK_ROOT` and
 `$FLOW_HOME`), Verilator, Yosys, OpenROAD and KLayout, the sign-off command `signoff`,
