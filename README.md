@@ -21,8 +21,9 @@ of that commit, `make signoff` rebuilt release 1.0 byte for byte and release 1.1
 it, printed SIGNOFF PASS for both and passed every own check on both layouts (run 014),
 and `signoff run signoff/bert_rx_1_1.toml --release` passed with nothing open (run 015).
 The commits after it add only these records, this README, the documents' references to
-these runs and the DRC window count (scripts/drc_windows.py), which no build or sign-off
-step runs; the layout and its sources are unchanged. doc/release.rst says what each
+these runs, the DRC window count (scripts/drc_windows.py), which no build or sign-off
+step runs, and CI's running of its steps in two lanes (scripts/ci.py); the layout, its
+sources and the steps themselves are unchanged. doc/release.rst says what each
 release holds and what is estimated or unchecked.
 
 ## Release 1.1: targets and results
