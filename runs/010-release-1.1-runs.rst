@@ -27,13 +27,17 @@ lock check applies, with build/ an empty folder.
   checks passed, the record check among them (17 of 17 figures within 2% of
   runs/signoff.csv), and nothing open.
 
+The lines below are taken from the sign-off and own-check output. The equivalence
+results are given in our words, because the checker's own messages stay with the tool
+notes.
+
 .. code-block:: text
 
    run 014, make signoff, release 1.0
    PASS  lock         2 of 2 items passed, 0 s
    SIGNOFF PASS bert_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    PASS scan: 21 chains of 10834 flops are wired as listed and shift their pattern through
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... inputs held at constants: scan_en=0
+   equivalence-synth: the synthesized netlist equals the RTL with scan_en held at 0 (exit 0)
 
    run 014, make signoff, release 1.1
    PASS  lock         1 of 1 items passed, 0 s
@@ -46,7 +50,7 @@ lock check applies, with build/ an empty folder.
    PASS removed_cells: the 4 excepted cells are exactly those the ECO removed
    PASS scan: 21 chains of 10834 flops are wired as listed and shift their pattern through
    phy_lanes: every figure of the 1.1 layout equals doc/phy_lanes.rst
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... inputs held at constants: scan_en=0
+   eco-equivalence-synth: the 1.1 synthesized netlist equals the patched RTL with scan_en held at 0 (exit 0)
 
    run 015, signoff run signoff/bert_rx_1_1.toml --release
    PASS  frozen       7 of 7 items passed, 448 s
