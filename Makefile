@@ -224,7 +224,8 @@ check-place: place
 	python3 scripts/check_place_log.py $(FLOW)/layout/check_place.log
 
 # Own checks of the targets that the sign-off command does not measure. They judge release 1.0's layout
-# unless the variables below name another; the clock tree and the scan chains are 1.0's in every release.
+# unless the variables below name another. Release 1.1 keeps 1.0's clock tree and scan chains; release 2.0
+# names its own.
 
 CHECKS := build/checks
 LAYOUT_DIR := $(FLOW)
@@ -232,6 +233,8 @@ CHECK_RTL := rtl
 FLOORPLAN_PLACED := $(FLOW)/layout/5_place.def
 PHY_TABLE := doc/phy_lanes.rst
 CLOCK_TABLE := doc/clock_insertion.rst
+CTS_ODB := $(FLOW)/layout/6_cts.odb
+SCAN_CHAINS := $(FLOW)/layout/scan_chains_cts.txt
 LAYOUT_SOURCES := rtl constraints tools/synth.tcl $(addprefix flow/,setup.tcl floorplan.tcl pdn.tcl scan.tcl \
   global_place.tcl stitch.tcl place.tcl cts.tcl global_route.tcl route.tcl final.tcl eco.tcl report.tcl)
 ROUTED_CORNERS := slow typical fast
@@ -252,7 +255,7 @@ check-slvt-selftest: eco
 # TT takes the SS parasitics, because the kit has one set of extraction rules.
 clock-dumps: eco
 	@mkdir -p $(CHECKS)/clocks
-	$(foreach corner,slow fast,FLOW_INPUT=$(FLOW)/layout/6_cts.odb FLOW_CORNERS=$(corner) \
+	$(foreach corner,slow fast,FLOW_INPUT=$(CTS_ODB) FLOW_CORNERS=$(corner) \
 	  FLOW_SDC=constraints/bert_rx_func.sdc FLOW_DUMP=$(CHECKS)/clocks/cts_$(corner).txt \
 	  $(LAYOUT) flow/clock_dump.tcl > $(CHECKS)/clocks/cts_$(corner).log &&) true
 	$(foreach corner,$(ROUTED_CORNERS),FLOW_INPUT=$(LAYOUT_DIR)/final/bert_rx.odb FLOW_CORNERS=$(corner) \
@@ -281,10 +284,10 @@ clock-table-selftest: clock-dumps
 	  --selftest $(CHECKS)/clock_table
 
 check-scan: eco
-	python3 scripts/check_scan.py $(LAYOUT_DIR)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/final/bert_rx.v $(SCAN_CHAINS) --build $(CHECKS)/scan
 
 check-scan-selftest: eco
-	python3 scripts/check_scan.py $(LAYOUT_DIR)/final/bert_rx.v $(FLOW)/layout/scan_chains_cts.txt --build $(CHECKS)/scan \
+	python3 scripts/check_scan.py $(LAYOUT_DIR)/final/bert_rx.v $(SCAN_CHAINS) --build $(CHECKS)/scan \
 	  --selftest
 
 # The README's small picture of the routed layout, at 0.5 um a pixel
@@ -431,3 +434,237 @@ eco-tables:
 	    diff $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt || true; \
 	  fi; \
 	done
+
+# Release 2.0: the function of release 1.1 (its patched, synthesized netlist) on a new outline sized at 60%
+# starting utilization, with spare cells. The stage scripts are release 1.0's but for the floorplan, the
+# grid and the spare cells, which have 2.0 scripts of their own.
+
+R2 := build/flow_2_0
+R2_LAYOUT := $(R2)/layout
+
+.PHONY: r2-floorplan r2-pdn r2-scan r2-place r2-cts r2-global-route r2-route r2-final r2-eco
+
+r2-floorplan: eco-synth
+	@mkdir -p $(R2_LAYOUT)
+	$(STAMP) $(R2)/floorplan.stamp --inputs $(ECO_FLOW)/synth.stamp $(CONSTRAINTS) flow/setup.tcl flow/floorplan_2_0.tcl \
+	  --outputs $(R2_LAYOUT)/2_floorplan.odb $(R2_LAYOUT)/2_floorplan.def --log $(R2_LAYOUT)/2_floorplan.log \
+	  -- FLOW_INPUT=$(ECO_FLOW)/synth/bert_rx.v FLOW_OUTPUT=$(R2_LAYOUT)/2_floorplan $(LAYOUT) flow/floorplan_2_0.tcl
+
+r2-pdn: r2-floorplan
+	$(STAMP) $(R2)/pdn.stamp --inputs $(R2)/floorplan.stamp flow/pdn_2_0.tcl \
+	  --outputs $(R2_LAYOUT)/3_pdn.odb $(R2_LAYOUT)/3_pdn.def --log $(R2_LAYOUT)/3_pdn.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/2_floorplan.odb FLOW_OUTPUT=$(R2_LAYOUT)/3_pdn $(LAYOUT) flow/pdn_2_0.tcl
+
+r2-scan: r2-pdn
+	$(STAMP) $(R2)/scan.stamp --inputs $(R2)/pdn.stamp flow/scan.tcl \
+	  --outputs $(R2_LAYOUT)/4_scan.odb $(R2_LAYOUT)/4_scan.def --log $(R2_LAYOUT)/4_scan.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/3_pdn.odb FLOW_OUTPUT=$(R2_LAYOUT)/4_scan $(LAYOUT) flow/scan.tcl
+
+# Spare cells go in after global placement and before the chain stitching, which takes the spare flops
+# into the core_clk chains like any other.
+r2-place: r2-scan
+	$(STAMP) $(R2)/global_place.stamp --inputs $(R2)/scan.stamp flow/global_place.tcl \
+	  --outputs $(R2_LAYOUT)/5_1_global_place.odb $(R2_LAYOUT)/5_1_global_place.def \
+	  --log $(R2_LAYOUT)/5_1_global_place.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/4_scan.odb FLOW_OUTPUT=$(R2_LAYOUT)/5_1_global_place \
+	  $(LAYOUT_PLACE) flow/global_place.tcl
+	$(STAMP) $(R2)/spares.stamp --inputs $(R2)/global_place.stamp flow/spares.tcl \
+	  --outputs $(R2_LAYOUT)/5_1_spares.odb $(R2_LAYOUT)/5_1_spares.def $(R2_LAYOUT)/spare_cells.txt \
+	  --log $(R2_LAYOUT)/5_1_spares.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/5_1_global_place.odb FLOW_OUTPUT=$(R2_LAYOUT)/5_1_spares \
+	  FLOW_SPARES=$(R2_LAYOUT)/spare_cells.txt $(LAYOUT) flow/spares.tcl
+	$(STAMP) $(R2)/stitch.stamp --inputs $(R2)/spares.stamp flow/stitch.tcl \
+	  --outputs $(R2_LAYOUT)/5_2_stitch.odb $(R2_LAYOUT)/5_2_stitch.def $(R2_LAYOUT)/scan_chains.txt \
+	  --log $(R2_LAYOUT)/5_2_stitch.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/5_1_spares.odb FLOW_OUTPUT=$(R2_LAYOUT)/5_2_stitch \
+	  FLOW_CHAINS=$(R2_LAYOUT)/scan_chains.txt $(LAYOUT) flow/stitch.tcl
+	$(STAMP) $(R2)/place.stamp --inputs $(R2)/stitch.stamp flow/place.tcl flow/report.tcl \
+	  --outputs $(R2_LAYOUT)/5_place.odb $(R2_LAYOUT)/5_place.def $(R2_LAYOUT)/5_place.v \
+	  --log $(R2_LAYOUT)/5_place.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/5_2_stitch.odb FLOW_OUTPUT=$(R2_LAYOUT)/5_place FLOW_REPORTS=$(R2_LAYOUT)/reports \
+	  $(LAYOUT_PLACE) flow/place.tcl
+	$(STAMP) $(R2)/picture.stamp --inputs $(R2)/place.stamp flow/picture.tcl \
+	  --outputs $(R2_LAYOUT)/5_place.png --log $(R2_LAYOUT)/5_place_picture.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/5_place.def FLOW_PICTURE=$(R2_LAYOUT)/5_place.png $(PICTURE) flow/picture.tcl
+	@cat $(R2_LAYOUT)/reports/5_place_clocks.txt
+
+r2-cts: r2-place
+	$(STAMP) $(R2)/cts.stamp --inputs $(R2)/place.stamp flow/cts.tcl flow/report.tcl \
+	  --outputs $(R2_LAYOUT)/6_cts.odb $(R2_LAYOUT)/6_cts.def $(R2_LAYOUT)/scan_chains_cts.txt \
+	  --log $(R2_LAYOUT)/6_cts.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/5_place.odb FLOW_OUTPUT=$(R2_LAYOUT)/6_cts FLOW_REPORTS=$(R2_LAYOUT)/reports \
+	  FLOW_CHAINS=$(R2_LAYOUT)/scan_chains.txt FLOW_CHAINS_OUT=$(R2_LAYOUT)/scan_chains_cts.txt \
+	  $(LAYOUT) flow/cts.tcl
+	@cat $(R2_LAYOUT)/reports/6_cts_clocks.txt $(R2_LAYOUT)/reports/6_cts_clock_trees.txt
+
+r2-global-route: r2-cts
+	$(STAMP) $(R2)/global_route.stamp --inputs $(R2)/cts.stamp flow/global_route.tcl flow/report.tcl \
+	  --outputs $(R2_LAYOUT)/7_global_route.odb $(R2_LAYOUT)/7_global_route.def \
+	  $(R2_LAYOUT)/7_global_route.guide --log $(R2_LAYOUT)/7_global_route.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/6_cts.odb FLOW_OUTPUT=$(R2_LAYOUT)/7_global_route \
+	  FLOW_REPORTS=$(R2_LAYOUT)/reports FLOW_CLOCK_TREE=1 $(LAYOUT_PLACE) flow/global_route.tcl
+	@cat $(R2_LAYOUT)/reports/7_global_route_clocks.txt
+
+r2-route: r2-global-route
+	$(STAMP) $(R2)/route.stamp --inputs $(R2)/global_route.stamp flow/route.tcl \
+	  --outputs $(R2_LAYOUT)/8_route.odb $(R2_LAYOUT)/8_route.def --log $(R2_LAYOUT)/8_route.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/7_global_route.odb \
+	  FLOW_OUTPUT=$(R2_LAYOUT)/8_route FLOW_REPORTS=$(R2_LAYOUT)/reports FLOW_CLOCK_TREE=1 \
+	  $(LAYOUT_PLACE) flow/route.tcl
+
+r2-final: r2-route
+	@mkdir -p $(R2)/routed
+	$(STAMP) $(R2)/final.stamp --inputs $(R2)/route.stamp flow/final.tcl flow/report.tcl \
+	  --outputs $(R2)/routed/bert_rx.odb $(R2)/routed/bert_rx.def $(R2)/routed/bert_rx.v \
+	  $(R2)/routed/bert_rx_slow.spef $(R2)/routed/bert_rx_fast.spef --log $(R2)/routed/final.log \
+	  -- FLOW_INPUT=$(R2_LAYOUT)/8_route.odb FLOW_FINAL=$(R2)/routed FLOW_REPORTS=$(R2_LAYOUT)/reports \
+	  FLOW_CLOCK_TREE=1 $(LAYOUT) flow/final.tcl
+	@cat $(R2_LAYOUT)/reports/9_final_clocks.txt $(R2_LAYOUT)/reports/9_final_clock_trees.txt
+
+r2-eco: r2-final
+	@mkdir -p $(R2)/final
+	$(STAMP) $(R2)/eco.stamp --inputs $(R2)/final.stamp flow/eco.tcl flow/report.tcl \
+	  --outputs $(R2)/final/bert_rx.odb $(R2)/final/bert_rx.def $(R2)/final/bert_rx.v \
+	  $(R2)/final/bert_rx_slow.spef $(R2)/final/bert_rx_fast.spef --log $(R2)/final/eco.log \
+	  -- FLOW_INPUT=$(R2)/routed/bert_rx.odb FLOW_SPEF_DIR=$(R2)/routed FLOW_FINAL=$(R2)/final \
+	  FLOW_REPORTS=$(R2_LAYOUT)/reports FLOW_CLOCK_TREE=1 $(LAYOUT_PLACE) flow/eco.tcl
+	$(STAMP) $(R2)/final_picture.stamp --inputs $(R2)/eco.stamp flow/picture.tcl \
+	  --outputs $(R2)/final/bert_rx.png --log $(R2)/final/picture.log \
+	  -- FLOW_INPUT=$(R2)/final/bert_rx.def FLOW_PICTURE=$(R2)/final/bert_rx.png $(PICTURE) flow/picture.tcl
+	@cat $(R2_LAYOUT)/reports/10_eco.txt $(R2_LAYOUT)/reports/10_eco_clocks.txt
+
+include tools/release_2_0.mk
+
+.PHONY: r2-gds r2-views r2-spare-list r2-own-checks
+
+# The SRAM macros have no layout, so the GDS keeps them as empty cells of their own name.
+r2-gds: r2-eco
+	$(STAMP) $(R2)/gds.stamp --inputs $(R2)/eco.stamp flow/gds.py \
+	  --outputs $(R2)/final/bert_rx.gds --log $(R2)/final/gds.log \
+	  -- klayout -zz -r flow/gds.py -rd def=$(R2)/final/bert_rx.def -rd gds=$(R2)/final/bert_rx.gds
+
+# The hand-off views of release 2.0, made as those of release 1.0 are.
+R2_VIEWS := $(R2)/views
+r2-views: r2-gds
+	@mkdir -p $(R2_VIEWS)/sdc
+	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(R2_VIEWS)/sdc/$$(basename $$file); done
+	cp $(R2)/final/bert_rx.gds $(R2)/final/bert_rx.v $(R2)/final/bert_rx_slow.spef \
+	  $(R2)/final/bert_rx_fast.spef $(R2_VIEWS)/
+	cp $(R2)/final/bert_rx_slow.spef $(R2_VIEWS)/bert_rx_typical.spef
+	$(foreach corner,$(VIEW_CORNERS),$(STAMP) $(R2)/views_$(corner).stamp \
+	  --inputs $(R2)/eco.stamp flow/views.tcl $(CONSTRAINTS) \
+	  --outputs $(R2_VIEWS)/bert_rx_$(corner).lib --log $(R2_VIEWS)/bert_rx_$(corner).log \
+	  -- FLOW_INPUT=$(R2)/final/bert_rx.odb FLOW_CORNERS=$(corner) FLOW_CLOCK_TREE=1 \
+	  FLOW_SDC=$(R2_VIEWS)/sdc/bert_rx_func.sdc FLOW_SPEF_DIR=$(R2_VIEWS) \
+	  FLOW_LIBERTY=$(R2_VIEWS)/bert_rx_$(corner).lib $(LAYOUT) flow/views.tcl &&) true
+	$(foreach mode,$(VIEW_MODES),$(STAMP) $(R2)/views_$(mode).stamp \
+	  --inputs $(R2)/eco.stamp flow/views.tcl $(CONSTRAINTS) \
+	  --outputs $(R2_VIEWS)/bert_rx_$(mode).sdc --log $(R2_VIEWS)/bert_rx_$(mode).log \
+	  -- FLOW_INPUT=$(R2)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/bert_rx_$(mode).sdc \
+	  FLOW_SPEF_DIR=$(R2_VIEWS) FLOW_SDC_OUT=$(R2_VIEWS)/bert_rx_$(mode).sdc $(LAYOUT) flow/views.tcl &&) true
+	$(STAMP) $(R2)/views_abstract.stamp --inputs $(R2)/eco.stamp flow/views.tcl \
+	  --outputs $(R2_VIEWS)/bert_rx.lef --log $(R2_VIEWS)/bert_rx_abstract.log \
+	  -- FLOW_INPUT=$(R2)/final/bert_rx.odb FLOW_LEF=$(R2_VIEWS)/bert_rx.lef $(LAYOUT) flow/views.tcl
+	python3 scripts/check_abstract.py $(R2_VIEWS)/bert_rx.lef
+	@ls -l $(R2_VIEWS)
+
+# The committed list of spare cells, from the final layout
+r2-spare-list: r2-eco
+	python3 scripts/spare_cells.py $(R2)/final/bert_rx.def --out doc/spare_cells_2_0.csv \
+	  --source "the release 2.0 layout"
+
+# The own checks on the layout of release 2.0, with the patched RTL of release 1.1 for the unknown-output
+# check. The PHY lane and clock insertion tables of the new pins are written to doc/.
+R2_CHECKS := build/checks_2_0
+R2_CHECK_SETTINGS := LAYOUT_DIR=$(R2) CHECKS=$(R2_CHECKS) CHECK_RTL=$(ECO_SOURCE)/rtl \
+  CTS_ODB=$(R2_LAYOUT)/6_cts.odb SCAN_CHAINS=$(R2_LAYOUT)/scan_chains_cts.txt \
+  PHY_TABLE=doc/phy_lanes_2_0.rst CLOCK_TABLE=doc/clock_insertion_2_0.rst \
+  LAYOUT_SOURCES="$(subst flow/pdn.tcl,flow/pdn_2_0.tcl,$(subst flow/floorplan.tcl,flow/floorplan_2_0.tcl,$(LAYOUT_SOURCES))) \
+  flow/spares.tcl $(ECO_CHANGE)/rtl.patch"
+
+r2-own-checks: r2-eco eco-source
+	status=0; \
+	python3 scripts/check_floorplan.py --release 2.0 --floorplan $(R2_LAYOUT)/4_scan.def $(R2)/final/bert_rx.def \
+	  || status=1; \
+	$(MAKE) -k -o eco -o place check-slvt check-clocks phy-table clock-table check-x check-scan \
+	  $(R2_CHECK_SETTINGS) || status=1; \
+	exit $$status
+
+.PHONY: r2-check-place r2-equivalence-place r2-signoff-early
+
+r2-check-place: r2-place
+	FLOW_INPUT=$(R2_LAYOUT)/5_place.odb $(LAYOUT) flow/check_place.tcl > $(R2_LAYOUT)/check_place.log 2>&1 || true
+	python3 scripts/check_place_log.py $(R2_LAYOUT)/check_place.log
+
+r2-equivalence-place: r2-place
+	$(R2_EQUIVALENCE_PLACE)
+
+r2-signoff-early: r2-place
+	signoff run signoff/bert_rx_2_0.toml --early $(R2_LAYOUT)/5_place.def -j 4 --out build/signoff/early_2_0
+
+# Release 2.0 floorplan check
+
+.PHONY: r2-check-floorplan r2-check-floorplan-selftest
+
+R2_CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --release 2.0
+R2_MUTANTS := $(R2_LAYOUT)/mutants
+
+r2-check-floorplan: r2-place
+	$(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_LAYOUT)/5_place.def
+
+# The check must fail on a floorplan without the histograms of two lanes (about 1.2 points less utilization)
+# and on copies of the placed design with: a die one site wider, a reference SRAM turned to face west, the
+# second reference SRAM lifted off the first, the reference column 2.5 um east (a shared channel of 7.5 um),
+# the 64-bit log SRAM swapped with the south 256x128 one, the 64-bit log SRAM 1.08 um west of its column,
+# irq on M4, core_rst_n south of the middle, the lane 0 FIFO at 8.64 um from the edge with no M9 pair over it,
+# six spare groups renamed to ordinary cells, a spare gate PLACED and a spare flop cut out of its chain.
+r2-check-floorplan-selftest: r2-place
+	@mkdir -p $(R2_MUTANTS)
+	sed -e '/g_histogram\\\[[23]\\\]/d' $(R2_LAYOUT)/4_scan.def > $(R2_MUTANTS)/utilization.def
+	! cmp -s $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/utilization.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_MUTANTS)/utilization.def $(R2_LAYOUT)/5_place.def
+	sed -e 's/^DIEAREA ( 0 0 ) ( 140832 /DIEAREA ( 0 0 ) ( 140886 /' $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/outline.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/outline.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/outline.def
+	sed -e '/g_reference\\\[0\\\].u_reference.u_ram fakeram_256x64/s/) FN ;/) N ;/' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/reference_west.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/reference_west.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/reference_west.def
+	sed -e '/g_reference\\\[1\\\].u_reference.u_ram fakeram_256x64/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 60000 )/' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/reference_lifted.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/reference_lifted.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/reference_lifted.def
+	sed -e '/g_reference\\\[[0-3]\\\].u_reference.u_ram fakeram_256x64/s/FIXED ( 95202 /FIXED ( 97702 /' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/shared_channel.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/shared_channel.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/shared_channel.def
+	sed -e '/u_log_high.u_ram fakeram_256x64/s/FIXED ( 121932 91536 )/FIXED ( 121932 2160 )/' \
+	  -e '/u_log_low.u_ram fakeram_256x128/s/FIXED ( 121932 2160 )/FIXED ( 121932 91536 )/' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/log_swapped.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/log_swapped.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/log_swapped.def
+	sed -e '/u_log_high.u_ram fakeram_256x64/s/FIXED ( 121932 /FIXED ( 120852 /' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/log_off_column.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/log_off_column.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/log_off_column.def
+	sed -e '/- irq + NET/,/;/s/LAYER M6/LAYER M4/' $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/east_layer.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/east_layer.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/east_layer.def
+	sed -e '/- core_rst_n + NET/,/;/s/+ FIXED ( \([0-9]*\) [0-9]* ) N/+ FIXED ( \1 50000 ) N/' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/east_south.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/east_south.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/east_south.def
+	sed -e '/g_lane\\\[0\\\].u_fifo.u_ram.u_ram fakeregfile_64x64/s/FIXED ( [0-9]* /FIXED ( 8640 /' \
+	  $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/fifo_supply.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/fifo_supply.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/fifo_supply.def
+	sed -e 's/spare_0\([0-5]\)_/extra_0\1_/g' $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/spare_count.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/spare_count.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/spare_count.def
+	sed -e '/^ *- spare_07_nand2_0 /s/+ FIXED/+ PLACED/' $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/spare_placed.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/spare_placed.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/spare_placed.def
+	sed -e 's/( spare_07_flop_0 SI )//' $(R2_LAYOUT)/5_place.def > $(R2_MUTANTS)/spare_chain.def
+	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/spare_chain.def
+	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/spare_chain.def
+	@echo "r2-check-floorplan-selftest: the check failed on all thirteen mutants as it should"

@@ -8,18 +8,32 @@ import re
 import sys
 import tomllib
 from collections import defaultdict
+from typing import NamedTuple
 
-UTILIZATION = 48.0
+
+class Release(NamedTuple):
+    name: str
+    utilization: float
+    die: tuple
+    core: tuple
+    fifo_inset: tuple
+    flow: tuple
+    spare_cells: bool
+
+
+# outlines agreed with chip integration, die and core in um
+RELEASES = {
+    "1.0": Release(name="1.0", utilization=48.0, die=(156.978, 251.10), core=(152.658, 246.78),
+                   fifo_inset=(7.5, 17.0), flow=("flow/setup.tcl", "flow/floorplan.tcl"), spare_cells=False),
+    "2.0": Release(name="2.0", utilization=60.0, die=(140.832, 225.18), core=(136.512, 220.86),
+                   fifo_inset=(8.0, 17.0), flow=("flow/setup.tcl", "flow/floorplan_2_0.tcl"), spare_cells=True),
+}
 UTILIZATION_TOLERANCE = 0.5
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
-# outline agreed with chip integration, die and core in um
-DIE = (156.978, 251.10)
-CORE = (152.658, 246.78)
 OUTLINE_TOLERANCE = 0.001
 ROW_HEIGHT = 0.27
 PIN_CHANNEL = 8.0
-FIFO_INSET = (7.5, 17.0)
 LANES = 4
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 EDGE_PORTS = {
@@ -38,6 +52,11 @@ CLOCK_PASS = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y"), "HB": (
 LANE_CHAINS = 4
 CFG_CHAIN = 4
 MAX_CHAIN = 700
+# spare cells of release 2.0, one group for every 400 um2 of the core without the macros
+SPARE = re.compile(r"^(spare_\d+)_")
+SPARE_AREA = 400.0
+SPARE_COUNT_TOLERANCE = 0.1
+SPARE_GROUP = {"NAND2x": 2, "NOR2x": 2, "INVx": 2, "BUFx": 1, "AOI22x": 1, "SDF": 1, "TIELOx": 1}
 
 
 class Failures:
@@ -149,8 +168,19 @@ def read_def(path):
                       if not re.match(r"-?\d+$", instance)]
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", body):
             wired_layers[layer].add(name)
+
+    # vertical supply straps by net and layer, at their center x
+    straps = defaultdict(list)
+    for statement in statements(section("SPECIALNETS")):
+        match = re.match(r"- (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        for layer, x, other_x in re.findall(r"(?:ROUTED|NEW) (\S+) [1-9]\d* \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) "
+                                            r"\( (\*|-?\d+) -?\d+ \)", match.group(2)):
+            if other_x in ("*", x):
+                straps[(match.group(1), layer)].append(float(x) / scale)
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "wired_layers": wired_layers}
+            "wired_layers": wired_layers, "straps": straps}
 
 
 def core_box(design):
@@ -197,7 +227,7 @@ def lane_of(name):
     return int(match.group(1)) if match else None
 
 
-def check_utilization(result, design, lef):
+def check_utilization(result, design, lef, release):
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
@@ -217,12 +247,12 @@ def check_utilization(result, design, lef):
     plain = [name for name, component in design["components"].items()
              if FLOP.match(component["master"]) and not component["master"].startswith("SDF")
              and not ASYNC_FLOP.match(component["master"])]
-    result.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and not plain,
+    result.check("utilization", abs(utilization - release.utilization) <= UTILIZATION_TOLERANCE and not plain,
                  f"{utilization:.2f}% of the {core_area:.0f} um2 core ({cells:.0f} um2 of cells, {macros:.0f} um2 "
-                 f"of macros; {len(plain)} flops not yet scan flops), target {UTILIZATION}%")
+                 f"of macros; {len(plain)} flops not yet scan flops), target {release.utilization}%")
 
 
-def check_outline(result, design):
+def check_outline(result, design, release):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     ratio = height / width
@@ -231,62 +261,43 @@ def check_outline(result, design):
     core = core_box(design)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     fixed = all(abs(value - target) <= OUTLINE_TOLERANCE
-                for value, target in zip((width, height, core_width, core_height), DIE + CORE))
+                for value, target in zip((width, height, core_width, core_height), release.die + release.core))
     result.check("outline figures", fixed,
                  f"die {width:.3f} x {height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, agreed die "
-                 f"{DIE[0]} x {DIE[1]} um and core {CORE[0]} x {CORE[1]} um")
+                 f"{release.die[0]} x {release.die[1]} um and core {release.core[0]} x {release.core[1]} um")
 
 
-def check_macros(result, design, lef):
+def in_lane_strip(name, box, core):
+    lane = lane_of(name)
+    strip = (core[3] - core[1]) / LANES
+    center_y = (box[1] + box[3]) / 2
+    return lane, lane is not None and core[1] + lane * strip <= center_y <= core[1] + (lane + 1) * strip
+
+
+def check_lane_fifo(result, name, box, edge, design, release):
+    lane, in_strip = in_lane_strip(name, box, core_box(design))
+    inset = box[0] - design["die"][0]
+    low, high = release.fifo_inset
+    result.check(f"macro {name}", edge == "east" and in_strip and low <= inset <= high,
+                 f"lane FIFO, pins face {edge} (east wanted), {inset:.1f} um in from the west edge, "
+                 f"{'in' if in_strip else 'outside'} the strip of lane {lane}")
+
+
+def check_capture_ram(result, name, box, edge, design):
+    lane, in_strip = in_lane_strip(name, box, core_box(design))
+    result.check(f"macro {name}", edge == "west" and in_strip,
+                 f"capture SRAM, pins face {edge} (west wanted), "
+                 f"{'in' if in_strip else 'outside'} the strip of lane {lane}")
+
+
+def check_macros(result, design, lef, release):
     core = core_box(design)
-    die = design["die"]
     boxes = boxes_of_macros(design, lef)
     result.check("macro count", len(boxes) == 15, f"{len(boxes)} macros placed, 15 planned")
-    strip = (core[3] - core[1]) / LANES
-    column_x = set()
-    lane_macro_east = 0.0
-    for name, box in sorted(boxes.items()):
-        component = design["components"][name]
-        master = component["master"]
-        edge = macro_pin_edge(lef[master], component["orient"])
-        center_y = (box[1] + box[3]) / 2
-        if master == "fakeregfile_64x64":
-            lane = lane_of(name)
-            inset = box[0] - die[0]
-            in_strip = lane is not None and core[1] + lane * strip <= center_y <= core[1] + (lane + 1) * strip
-            result.check(f"macro {name}", edge == "east" and in_strip and FIFO_INSET[0] <= inset <= FIFO_INSET[1],
-                         f"lane FIFO, pins face {edge} (east wanted), {inset:.1f} um in from the west edge, "
-                         f"{'in' if in_strip else 'outside'} the strip of lane {lane}")
-            lane_macro_east = max(lane_macro_east, box[2])
-        elif master == "fakeram_256x64" and name.startswith("u_trigger"):
-            lane = lane_of(name)
-            in_strip = lane is not None and core[1] + lane * strip <= center_y <= core[1] + (lane + 1) * strip
-            result.check(f"macro {name}", edge == "west" and in_strip,
-                         f"capture SRAM, pins face {edge} (west wanted), "
-                         f"{'in' if in_strip else 'outside'} the strip of lane {lane}")
-            lane_macro_east = max(lane_macro_east, box[2])
-        elif master == "fakeram_256x64":
-            column_x.add(round(box[0], 3))
-            result.check(f"macro {name}", edge == "west" and box[0] > (die[0] + die[2]) / 2,
-                         f"reference or log column, pins face {edge} (west wanted), x {box[0]:.1f} um")
-        elif master == "fakeram_256x128":
-            east = abs(box[2] - core[2]) < 1.0
-            corner = abs(box[1] - core[1]) < 1.0 or abs(box[3] - core[3]) < 1.0
-            result.check(f"macro {name}", edge == "west" and east and corner,
-                         f"error log, pins face {edge} (west wanted), "
-                         f"{'in' if east and corner else 'not in'} an east corner")
-        else:
-            result.check(f"macro {name}", False, f"{master} has no planned place")
-    result.check("reference column", len(column_x) == 1 and min(column_x, default=0) > lane_macro_east,
-                 f"column at x {sorted(column_x)}, east of the lane macros ending at {lane_macro_east:.1f} um")
-
-    # the east pins' stretch stays free of macros
-    east = [pin["y"] for name, pin in design["pins"].items()
-            if pin["y"] is not None and name not in ("VDD", "VSS") and EDGE_PORTS["east"].match(name)]
-    stretch = (core[2] - 20.0, min(east, default=0), core[2], max(east, default=0))
-    blocking = [name for name, box in boxes.items() if overlaps(box, stretch)]
-    result.check("east middle", bool(east) and not blocking,
-                 f"macros within 20 um of the east pins from y {stretch[1]:.1f} to {stretch[3]:.1f} um: {blocking}")
+    if release.name == "1.0":
+        check_places_1_0(result, design, lef, boxes, release)
+    else:
+        check_places_2_0(result, design, lef, boxes, release)
 
     # a channel in front of every pin edge, inside the core and clear of other macros
     for name, box in sorted(boxes.items()):
@@ -318,6 +329,130 @@ def check_macros(result, design, lef):
         if any(overlaps(box, macro) for macro in boxes.values()):
             cells_on_macros += 1
     result.check("keep-outs", cells_on_macros == 0, f"{cells_on_macros} cells overlap a macro")
+
+
+def east_pins(design):
+    return {name: pin for name, pin in design["pins"].items()
+            if pin["y"] is not None and name not in ("VDD", "VSS") and EDGE_PORTS["east"].match(name)}
+
+
+def check_places_1_0(result, design, lef, boxes, release):
+    core = core_box(design)
+    die = design["die"]
+    column_x = set()
+    lane_macro_east = 0.0
+    for name, box in sorted(boxes.items()):
+        component = design["components"][name]
+        master = component["master"]
+        edge = macro_pin_edge(lef[master], component["orient"])
+        if master == "fakeregfile_64x64":
+            check_lane_fifo(result, name, box, edge, design, release)
+            lane_macro_east = max(lane_macro_east, box[2])
+        elif master == "fakeram_256x64" and name.startswith("u_trigger"):
+            check_capture_ram(result, name, box, edge, design)
+            lane_macro_east = max(lane_macro_east, box[2])
+        elif master == "fakeram_256x64":
+            column_x.add(round(box[0], 3))
+            result.check(f"macro {name}", edge == "west" and box[0] > (die[0] + die[2]) / 2,
+                         f"reference or log column, pins face {edge} (west wanted), x {box[0]:.1f} um")
+        elif master == "fakeram_256x128":
+            east = abs(box[2] - core[2]) < 1.0
+            corner = abs(box[1] - core[1]) < 1.0 or abs(box[3] - core[3]) < 1.0
+            result.check(f"macro {name}", edge == "west" and east and corner,
+                         f"error log, pins face {edge} (west wanted), "
+                         f"{'in' if east and corner else 'not in'} an east corner")
+        else:
+            result.check(f"macro {name}", False, f"{master} has no planned place")
+    result.check("reference column", len(column_x) == 1 and min(column_x, default=0) > lane_macro_east,
+                 f"column at x {sorted(column_x)}, east of the lane macros ending at {lane_macro_east:.1f} um")
+
+    # the east pins' stretch stays free of macros
+    east = [pin["y"] for pin in east_pins(design).values()]
+    stretch = (core[2] - 20.0, min(east, default=0), core[2], max(east, default=0))
+    blocking = [name for name, box in boxes.items() if overlaps(box, stretch)]
+    result.check("east middle", bool(east) and not blocking,
+                 f"macros within 20 um of the east pins from y {stretch[1]:.1f} to {stretch[3]:.1f} um: {blocking}")
+
+
+def check_places_2_0(result, design, lef, boxes, release):
+    core = core_box(design)
+    lane_macro_east = 0.0
+    reference = []
+    log = []
+    for name, box in sorted(boxes.items()):
+        component = design["components"][name]
+        master = component["master"]
+        edge = macro_pin_edge(lef[master], component["orient"])
+        if master == "fakeregfile_64x64":
+            check_lane_fifo(result, name, box, edge, design, release)
+            lane_macro_east = max(lane_macro_east, box[2])
+        elif master == "fakeram_256x64" and name.startswith("u_trigger"):
+            check_capture_ram(result, name, box, edge, design)
+            lane_macro_east = max(lane_macro_east, box[2])
+        elif master == "fakeram_256x64" and name.startswith("u_checker"):
+            reference.append(box)
+            result.check(f"macro {name}", edge == "east", f"reference SRAM, pins face {edge} (east wanted)")
+        elif master in ("fakeram_256x64", "fakeram_256x128") and name.startswith("u_error_log"):
+            log.append((box, master))
+            result.check(f"macro {name}", edge == "west", f"error log SRAM, pins face {edge} (west wanted)")
+        else:
+            result.check(f"macro {name}", False, f"{master} has no planned place")
+
+    # reference column, two SRAMs stacked from each end with the gap between
+    reference.sort(key=lambda box: box[1])
+    reference_x = sorted({round(box[0], 3) for box in reference})
+    stacked = len(reference) == 4 and abs(reference[0][1] - core[1]) < 1.0 and abs(reference[3][3] - core[3]) < 1.0 \
+        and 0 <= reference[1][1] - reference[0][3] < 1.0 and 0 <= reference[3][1] - reference[2][3] < 1.0
+    gap = reference[2][1] - reference[1][3] if len(reference) == 4 else 0.0
+    result.check("reference column",
+                 len(reference_x) == 1 and stacked and gap > 0 and reference_x[0] > lane_macro_east,
+                 f"{len(reference)} SRAMs at x {reference_x}, {'two' if stacked else 'not two'} stacked from each "
+                 f"end with a {gap:.1f} um gap between, east of the lane macros ending at {lane_macro_east:.1f} um")
+
+    # log column on the east edge, 256x128 at the ends and 256x64 between
+    log.sort(key=lambda entry: entry[0][1])
+    log_x = sorted({round(box[0], 3) for box, _ in log})
+    order = [master for _, master in log]
+    on_edge = bool(log) and all(abs(box[2] - core[2]) < 1.0 for box, _ in log)
+    ends = len(log) == 3 and abs(log[0][0][1] - core[1]) < 1.0 and abs(log[2][0][3] - core[3]) < 1.0
+    between = len(log) == 3 and log[0][0][3] <= log[1][0][1] and log[1][0][3] <= log[2][0][1]
+    result.check("log column",
+                 len(log_x) == 1 and on_edge and ends and between
+                 and order == ["fakeram_256x128", "fakeram_256x64", "fakeram_256x128"],
+                 f"{', '.join(order)} from south to north at x {log_x}, {'on' if on_edge else 'off'} the east core "
+                 f"edge, {'reaching' if ends else 'not reaching'} both ends, "
+                 f"{'apart' if between else 'overlapping'}")
+
+    # one channel shared by the reference pins and the log pins
+    reference_east = max((box[2] for box in reference), default=0.0)
+    log_west = min((box[0] for box, _ in log), default=0.0)
+    shared = log_west - reference_east
+    result.check("shared channel", bool(reference) and bool(log) and shared >= PIN_CHANNEL,
+                 f"{shared:.1f} um between the reference column and the log column, at least {PIN_CHANNEL} um")
+
+    # east pins over the 64-bit log SRAM and the gaps beside it
+    # They must be on M6, so that their wires cross the SRAM above its obstructions, which stop at M4.
+    pins = east_pins(design)
+    wide = [box for box, master in log if master == "fakeram_256x128"]
+    low = min((box[3] for box in wide), default=core[3])
+    high = max((box[1] for box in wide), default=core[1])
+    outside = sorted(name for name, pin in pins.items() if not low < pin["y"] < high)
+    off_layer = sorted(name for name, pin in pins.items() if pin["layer"] != "M6")
+    ys = [pin["y"] for pin in pins.values()]
+    result.check("east pins", bool(pins) and not outside and not off_layer,
+                 f"{len(pins)} pins from y {min(ys, default=0):.1f} to {max(ys, default=0):.1f} um, between the "
+                 f"256x128 log SRAMs at {low:.1f} and {high:.1f} um, outside {outside[:3]}, not on M6 {off_layer[:3]}")
+
+    # supply pairs over the macros
+    uncovered = []
+    for name, box in sorted(boxes.items()):
+        nets = [net for net in ("VDD", "VSS")
+                if any(box[0] < x < box[2] for x in design["straps"].get((net, "M9"), []))]
+        if len(nets) < 2:
+            uncovered.append(name)
+    result.check("M9 pairs", bool(boxes) and not uncovered,
+                 f"{len(boxes) - len(uncovered)} of {len(boxes)} macros under a VDD and a VSS strap on M9, "
+                 f"not {uncovered[:3]}")
 
 
 def edge_of(pin, die):
@@ -419,6 +554,10 @@ def trace(design, pin_net, start_net, through):
     return reached
 
 
+def chain_clock(index):
+    return f"rx_clk{index}" if index < LANE_CHAINS else "cfg_clk" if index == CFG_CHAIN else "core_clk"
+
+
 def check_scan(result, design):
     flops = {name: component["master"] for name, component in design["components"].items()
              if FLOP.match(component["master"])}
@@ -440,7 +579,7 @@ def check_scan(result, design):
     stitched = [name for name in scan_flops if (name, "SI") in pin_net]
     result.check("stitched", bool(stitched), f"{len(stitched)} of {len(scan_flops)} scan inputs connected")
     if not stitched:
-        return
+        return {}
 
     domains = {}
     for port, pin in design["pins"].items():
@@ -451,12 +590,13 @@ def check_scan(result, design):
     chains = sorted((port for port in design["pins"] if port.startswith("scan_in")),
                     key=lambda name: int(re.search(r"\d+", name).group()))
     wrong_clock = []
+    members_by_clock = defaultdict(set)
     lengths = []
     long_chains = []
     bad_ends = []
     for port in chains:
         index = int(re.search(r"\d+", port).group())
-        wanted = f"rx_clk{index}" if index < LANE_CHAINS else "cfg_clk" if index == CFG_CHAIN else "core_clk"
+        wanted = chain_clock(index)
         members = [instance for instance, pin in trace(design, pin_net, design["pins"][port]["net"], through=True)
                    if pin == "SI"]
         chain = []
@@ -467,6 +607,7 @@ def check_scan(result, design):
             members = [instance for instance, pin in trace(design, pin_net, out, through=True) if pin == "SI"] \
                 if out else []
         lengths.append(len(chain))
+        members_by_clock[wanted].update(chain)
         if len(chain) > MAX_CHAIN:
             long_chains.append(f"{port} {len(chain)}")
         if {domains.get(flop) for flop in chain} != {wanted}:
@@ -484,6 +625,43 @@ def check_scan(result, design):
                  f"chains on another clock than their port's, or on several: {wrong_clock[:3]}")
     result.check("chain lengths", not long_chains, f"chains over {MAX_CHAIN} flops: {long_chains[:3]}")
     result.check("chain ends", not bad_ends, f"chains that miss their scan output: {bad_ends[:3]}")
+    return members_by_clock
+
+
+def spare_kinds(members):
+    kinds = defaultdict(int)
+    for component in members:
+        kind = next((prefix for prefix in SPARE_GROUP if component["master"].startswith(prefix)), component["master"])
+        kinds[kind] += 1
+    return dict(kinds)
+
+
+def check_spares(result, design, lef, chain_members):
+    spares = {name: component for name, component in design["components"].items() if SPARE.match(name)}
+    groups = defaultdict(list)
+    for name, component in spares.items():
+        groups[SPARE.match(name).group(1)].append(component)
+
+    # group count against the standard-cell area
+    core = core_box(design)
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes_of_macros(design, lef).values())
+    cell_area = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+    wanted = cell_area / SPARE_AREA
+    complete = [group for group, members in groups.items() if spare_kinds(members) == SPARE_GROUP]
+    result.check("spare groups",
+                 abs(len(groups) - wanted) <= SPARE_COUNT_TOLERANCE * wanted and len(complete) == len(groups),
+                 f"{len(groups)} groups, {len(complete)} of them complete, for {cell_area:.0f} um2 of standard-cell "
+                 f"area, {wanted:.1f} wanted within {SPARE_COUNT_TOLERANCE:.0%}")
+
+    loose = sorted(f"{name} {component['status']}" for name, component in spares.items()
+                   if component["status"] != "FIXED")
+    result.check("spare cells fixed", bool(spares) and not loose,
+                 f"{len(spares) - len(loose)} of {len(spares)} spare cells FIXED, not {loose[:3]}")
+
+    flops = sorted(name for name, component in spares.items() if component["master"].startswith("SDF"))
+    outside = [name for name in flops if name not in chain_members.get("core_clk", set())]
+    result.check("spare flops", bool(flops) and not outside,
+                 f"{len(flops) - len(outside)} of {len(flops)} spare flops in core_clk chains, not {outside[:3]}")
 
 
 def reached_ports(design, pin_net, start_net):
@@ -512,10 +690,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="DEF of the placed design")
     parser.add_argument("--floorplan", required=True, help="DEF of the scan stage, before placement")
-    parser.add_argument("--flow", nargs="+", default=["flow/setup.tcl", "flow/floorplan.tcl"],
-                        help="flow scripts that set the routing layers")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.0", help="release whose targets apply")
+    parser.add_argument("--flow", nargs="+", help="flow scripts that set the routing layers, the release's by default")
     parser.add_argument("--limits", default="signoff/bert_rx.limits.toml")
     args = parser.parse_args()
+    release = RELEASES[args.release]
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lef = read_lef([os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
@@ -523,15 +702,17 @@ def main():
                       for macro in ("fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64")])
     result = Failures()
     floorplan = read_def(args.floorplan)
-    check_utilization(result, floorplan, lef)
+    check_utilization(result, floorplan, lef, release)
     placed = read_def(args.placed)
     unplaced = [name for name, component in placed["components"].items() if component["status"] == "UNPLACED"]
     result.check("placed", not unplaced, f"{len(unplaced)} unplaced components {unplaced[:3]}")
-    check_outline(result, placed)
-    check_macros(result, placed, lef)
+    check_outline(result, placed, release)
+    check_macros(result, placed, lef, release)
     check_pins(result, placed)
-    check_layers(result, placed, args.flow, args.limits)
-    check_scan(result, placed)
+    check_layers(result, placed, args.flow or release.flow, args.limits)
+    chain_members = check_scan(result, placed)
+    if release.spare_cells:
+        check_spares(result, placed, lef, chain_members)
     print(f"{result.passed} passed, {result.failed} failed")
     return 1 if result.failed else 0
 
