@@ -301,16 +301,19 @@ floorplan-picture: eco
 
 own-checks: check-floorplan check-slvt check-clocks phy-table clock-table check-x check-scan
 
-# Everything from a clean checkout: the layouts and views of releases 1.0 and 1.1, the whole sign-off of
-# each, then the own checks on each layout and the equivalence of each synthesized netlist with its RTL,
+# Everything from a clean checkout: the layouts and views of releases 1.0, 1.1 and 2.0, the whole sign-off
+# of each, then the own checks on each layout and the equivalence of each synthesized netlist with its RTL,
 # which closes the proof from the final netlist to the RTL that the sign-off's rtl check leaves partly
-# to random runs. Every part runs even when one fails, and the target fails if any did.
-signoff: views eco-views
+# to random runs. Release 2.0 takes release 1.1's netlist, so its own proof is that of its placed netlist.
+# Every part runs even when one fails, and the target fails if any did.
+signoff: views eco-views r2-views
 	status=0; \
 	signoff run signoff/bert_rx.toml -j 8 --record --out build/signoff/bert_rx || status=1; \
 	$(MAKE) -k own-checks equivalence-synth || status=1; \
 	signoff run signoff/bert_rx_1_1.toml -j 8 --record --out build/signoff/bert_rx_1_1 || status=1; \
 	$(MAKE) -k eco-own-checks eco-equivalence-synth || status=1; \
+	signoff run signoff/bert_rx_2_0.toml -j 8 --record --out build/signoff/bert_rx_2_0 || status=1; \
+	$(MAKE) -k r2-own-checks r2-equivalence-place r2-spare-list || status=1; \
 	exit $$status
 
 # Release 1.1: errored lanes in the error-log record, an ECO on release 1.0's routed database. The frozen
@@ -534,6 +537,31 @@ r2-eco: r2-final
 	@cat $(R2_LAYOUT)/reports/10_eco.txt $(R2_LAYOUT)/reports/10_eco_clocks.txt
 
 include tools/release_2_0.mk
+
+# Congestion maps of the globally routed layouts of releases 1.0 and 2.0, for the run records. The
+# router keeps no per-gcell usage to read back, so OpenROAD routes the same placement again for the map.
+CONGESTION := build/congestion
+define CONGESTION_MAP
+@mkdir -p $(CONGESTION)
+QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(1) FLOW_CONGESTION=$(CONGESTION)/$(2) \
+  $(OPENROAD) -gui -threads 4 -exit -no_splash flow/congestion.tcl > $(CONGESTION)/$(2).log 2>&1
+python3 scripts/congestion_map.py $(CONGESTION)/$(2).csv $(1) --png $(CONGESTION)/$(2).png | tee $(CONGESTION)/$(2).txt
+endef
+
+.PHONY: congestion-map r2-congestion-map
+congestion-map: global-route
+	$(call CONGESTION_MAP,$(FLOW)/layout/7_global_route.def,release_1_0)
+
+r2-congestion-map: r2-global-route
+	$(call CONGESTION_MAP,$(R2_LAYOUT)/7_global_route.def,release_2_0)
+
+.PHONY: r2-layout-picture r2-floorplan-picture
+r2-layout-picture: r2-eco
+	FLOW_INPUT=$(R2)/final/bert_rx.def FLOW_PICTURE=doc/bert_rx_2_0_layout.png FLOW_PICTURE_RESOLUTION=0.5 \
+	  $(PICTURE) flow/picture.tcl
+
+r2-floorplan-picture: r2-eco
+	klayout -zz -r flow/floorplan_picture.py -rd def=$(R2)/final/bert_rx.def -rd png=doc/bert_rx_2_0_floorplan.png
 
 .PHONY: r2-gds r2-views r2-spare-list r2-own-checks
 

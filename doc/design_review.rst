@@ -215,3 +215,63 @@ those of release 1.1, commit fc93014.
      - CI runs mutants and coverage on release 1.1, whose bench holds all of 1.0's, in
        place of release 1.0's, whose RTL and bench are frozen.
      - CI's run time, in runs/009.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 (plan, section "Release 2.0: the same block on a fifth less area") was
+reviewed the same way before its floorplan was drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 18
+     - About 50 spare scan flops with CLK, SE and SI tied stop the chain stitching if
+       added before it, and fail the floorplan check's scan items and break full scan
+       if added after it. A spare flop kept from every step also stops the tree builder.
+     - serious
+     - The spare flops are ordinary members of the core_clk chains: added after global
+       placement with CLK on the core_clk net, SE on ``scan_en`` and only D tied, then
+       stitched with the other flops and hung on their nearest leaf by the tree
+       builder. They are fixed in place but not kept; only the spare gates are kept.
+       The core_clk chains hold 636 or 637 flops.
+     - The scan flush of all 21 chains and the floorplan check's scan and spare items
+       on the 2.0 layout (``make r2-own-checks``, runs/013).
+   * - 19
+     - With release 1.0's west band and two macro columns with channels of their own,
+       the checker's strip is 31 x 220 um, and about 4,400 um2 of checker cells fill it
+       to 64%, against 40% in release 1.0, where the tightest routing cell was already
+       at 99%.
+     - serious
+     - The reference SRAMs face east and share one channel with the log column, which
+       gives the checker a strip of 40.3 um. The floorplan was judged by trial
+       placement and global routing before any detailed route.
+     - Trial placement and global route with the congestion map (runs/012: no
+       overflow, tightest 5 um square 87.5% against release 1.0's 87.9%), and the
+       whole sign-off of the 2.0 layout (runs/013).
+   * - 20
+     - The M9 pairs at core x 7.2 + 21.6k leave the log column without one, and the
+       grid script stops. No single offset at that pitch covers both the FIFOs at
+       8.6 um and that column.
+     - serious
+     - The 2.0 grid (flow/pdn_2_0.tcl) puts its pairs at core x 17 + 21.6k, and the
+       2.0 floorplan places the FIFOs at 14.5 um and the capture SRAMs at 36 um under
+       them. Release 1.0's grid stays as it is.
+     - The grid stage's own check of both nets on M9 over every macro, the floorplan
+       check's M9 item, and the sign-off's ``grid`` and ``ir`` checks on the 2.0
+       layout (runs/013).
+   * - 21
+     - A core of 137.3 x 219.7 um at 1.6:1 gives a die of 1.582:1, and the floorplan
+       check's 1.0 rules fail by construction on the 64-bit log SRAM behind the east
+       pins and on the single reference column.
+     - minor
+     - The die is 140.832 x 225.18 um (1.599:1) on a core of 136.512 x 220.86 um, and
+       the floorplan check has a second rule set for release 2.0 (``--release 2.0``).
+     - The floorplan check on the 2.0 layout (60 items) and its self-test, which fails
+       on thirteen bad copies of the layout (``make r2-check-floorplan-selftest``).

@@ -29,3 +29,18 @@ bert_rx_1_1,setup_slack_ns,0.053923
 bert_rx_1_1,synth_cells,50951
 bert_rx_1_1,timed_endpoints,56902
 bert_rx_1_1,wire_length_um,446766
+bert_rx_2_0,bench_cycles_per_flit,8
+bert_rx_2_0,bench_trigger_latency_cycles,13.02
+bert_rx_2_0,cell_area_um2,8655.88
+bert_rx_2_0,core_area_um2,30150
+bert_rx_2_0,die_area_um2,31712.5
+bert_rx_2_0,excepted_endpoints,82808
+bert_rx_2_0,exceptions,9
+bert_rx_2_0,hold_slack_ns,0.003118
+bert_rx_2_0,max_delays_ns,13.6657
+bert_rx_2_0,period_ns,0.8887
+bert_rx_2_0,power_mw,139.307
+bert_rx_2_0,setup_slack_ns,0.054204
+bert_rx_2_0,synth_cells,50951
+bert_rx_2_0,timed_endpoints,57052
+bert_rx_2_0,wire_length_um,446173

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Runs the integration checks and closes with a pass and fail count.
 
-The first steps run in order. The release checks and the layout checks then run side by
-side as two lanes, each in its own order, since neither reads what the other builds;
-each lane uses at most four sign-off threads or the flow's own. Each step's output goes
+The first steps run in order, the patched sources of release 1.1 among them, since two
+lanes read them. The release checks, release 1.0's layout checks and release 2.0's
+layout checks then run side by side as three lanes, each in its own order, since none
+reads what another builds; each lane uses at most four sign-off threads or the flow's own. Each step's output goes
 to build/ci/ and is printed whole when the step ends, so that the lanes' lines do not mix.
 """
 
@@ -22,12 +23,12 @@ PRELUDE = [
     ("unit benches", ["make", "unit"]),
     ("no control output unknown after reset", ["make", "check-x"]),
     ("unknown-output check fails on a bad copy", ["make", "check-x-selftest"]),
+    ("release 1.1 sources and cases", ["make", "eco-source"]),
 ]
 
 LANES = [
     [
         ("sign-off lock, design, bench", ["make", "signoff-ci"]),
-        ("release 1.1 sources and cases", ["make", "eco-source"]),
         ("release 1.1: no control output unknown after reset", ["make", "eco-check-x"]),
         ("release 1.1 sign-off lock, design, bench, mutants, coverage", ["make", "signoff-ci-1-1"]),
     ],
@@ -38,6 +39,14 @@ LANES = [
         ("sign-off early on the placed layout", ["make", "signoff-early"]),
         ("floorplan and scan targets", ["make", "check-floorplan"]),
         ("floorplan check fails on a bad layout", ["make", "check-floorplan-selftest"]),
+    ],
+    [
+        ("release 2.0 flow through placement", ["make", "r2-place"]),
+        ("release 2.0 placed-design checks", ["make", "r2-check-place"]),
+        ("release 2.0 equivalence of the placed netlist", ["make", "r2-equivalence-place"]),
+        ("release 2.0 sign-off early on the placed layout", ["make", "r2-signoff-early"]),
+        ("release 2.0 floorplan and scan targets", ["make", "r2-check-floorplan"]),
+        ("release 2.0 floorplan check fails on a bad layout", ["make", "r2-check-floorplan-selftest"]),
     ],
 ]
 
@@ -83,7 +92,7 @@ class Runner:
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--keep-going", action="store_true", help="run every step even after a failure")
-    parser.add_argument("--serial", action="store_true", help="run the two lanes one after the other")
+    parser.add_argument("--serial", action="store_true", help="run the lanes one after the other")
     parser.add_argument("steps", nargs="*", help="names of steps to run (default: all)")
     args = parser.parse_args()
 

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("def_path", help="DEF of the same stage, for the die and the macros")
     parser.add_argument("--png", required=True)
     parser.add_argument("--pixel", type=float, default=0.57, help="um a pixel")
+    parser.add_argument("--square", type=float, default=5.13, help="side of the squares for the mean, in um")
     args = parser.parse_args()
 
     die, boxes = macro_boxes(args.def_path)
@@ -85,6 +86,18 @@ def main():
     print(f"congestion: {len(logic)} routing cells outside the macros, mean {mean:.1f}%, "
           f"{full} at 90% or more ({100 * full / len(logic):.2f}%), tightest {worst[4]:.1f}% at "
           f"x {worst[0]:.1f} to {worst[2]:.1f} um, y {worst[1]:.1f} to {worst[3]:.1f} um")
+
+    # Single cells are small, so the tightest area is also given as the mean over squares of about 5 um
+    # that lie wholly outside the macros.
+    squares = {}
+    for x0, y0, x1, y1, value in cells:
+        key = (int(x0 // args.square), int(y0 // args.square))
+        squares.setdefault(key, []).append((value, inside((x0 + x1) / 2, (y0 + y1) / 2, boxes)))
+    means = {key: sum(value for value, _ in entries) / len(entries) for key, entries in squares.items()
+             if not any(covered for _, covered in entries)}
+    key = max(means, key=means.get)
+    print(f"congestion: tightest {args.square:.1f} um square outside the macros {means[key]:.1f}% at "
+          f"x {key[0] * args.square:.1f}, y {key[1] * args.square:.1f} um")
 
     width = int(round((die[2] - die[0]) / args.pixel))
     height = int(round((die[3] - die[1]) / args.pixel))

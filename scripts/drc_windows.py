@@ -2,12 +2,14 @@
 """Counts which of the die's DRC windows the sign-off drc runs checked, and fails while any is left.
 
 The drc check of a die this large runs the deck on a fifth of its windows, drawn by the run's seed,
-and leaves one clipped GDS file for each window it ran in its drc folder. The die is cut into 16 x 26
-windows (the 416 that the check's note counts). A clip keeps whole the wires and cells that reach into
-its window, but its vias only within about 0.6 um of it, so the vias place it.
+and leaves one clipped GDS file for each window it ran in its drc folder. The die is cut into equal
+windows of at most 10 um a side, 16 x 26 for the 416 of release 1.0's die and 15 x 23 for the 345 of
+release 2.0's. A clip keeps whole the wires and cells that reach into its window, but its vias only
+within about 0.6 um of it, so the vias place it.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -15,8 +17,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-COLUMNS = 16
-ROWS = 26
+WINDOW_UM = 10.0
 # V1 to V4 in the kit's GDS layer map
 VIA_LAYERS = (21, 25, 35, 45)
 MARGIN_UM = 0.7
@@ -30,6 +31,11 @@ def die_size(def_path):
         raise ValueError(f"no UNITS or DIEAREA line in {def_path}")
     scale = float(units.group(1))
     return float(area.group(1)) / scale, float(area.group(2)) / scale
+
+
+def grid(width, height):
+    """Columns and rows of windows on a die of this size."""
+    return math.ceil(width / WINDOW_UM - 1e-9), math.ceil(height / WINDOW_UM - 1e-9)
 
 
 # cells that carry no logic: fill, decap and well taps
@@ -49,8 +55,9 @@ def window_contents(def_path, width, height):
     block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not block:
         raise ValueError(f"no COMPONENTS in {def_path}")
-    step_x = width / COLUMNS
-    step_y = height / ROWS
+    columns, rows = grid(width, height)
+    step_x = width / columns
+    step_y = height / rows
     logic = {}
     covered = {}
     parsed = 0
@@ -59,14 +66,14 @@ def window_contents(def_path, width, height):
         x, y = float(x) / scale, float(y) / scale
         if master in sizes:
             w, h = sizes[master]
-            for c in range(COLUMNS):
-                for r in range(ROWS):
+            for c in range(columns):
+                for r in range(rows):
                     dx = min(x + w, (c + 1) * step_x) - max(x, c * step_x)
                     dy = min(y + h, (r + 1) * step_y) - max(y, r * step_y)
                     if dx > 0 and dy > 0:
                         covered[(c, r)] = covered.get((c, r), 0.0) + dx * dy / (step_x * step_y)
         elif not NON_LOGIC.match(master):
-            key = (min(int(x / step_x), COLUMNS - 1), min(int(y / step_y), ROWS - 1))
+            key = (min(int(x / step_x), columns - 1), min(int(y / step_y), rows - 1))
             logic[key] = logic.get(key, 0) + 1
     count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
     if parsed != count:
@@ -88,15 +95,16 @@ def window_of(gds_path, width, height):
         raise ValueError(f"{gds_path} holds no via to place it by")
 
     # exactly one window, grown by the margin, must hold every via
-    step_x = width / COLUMNS
-    step_y = height / ROWS
-    columns = [c for c in range(COLUMNS)
-               if box.left >= c * step_x - MARGIN_UM and box.right <= (c + 1) * step_x + MARGIN_UM]
-    rows = [r for r in range(ROWS)
-            if box.bottom >= r * step_y - MARGIN_UM and box.top <= (r + 1) * step_y + MARGIN_UM]
-    if len(columns) != 1 or len(rows) != 1:
+    columns, rows = grid(width, height)
+    step_x = width / columns
+    step_y = height / rows
+    fitting_columns = [c for c in range(columns)
+                       if box.left >= c * step_x - MARGIN_UM and box.right <= (c + 1) * step_x + MARGIN_UM]
+    fitting_rows = [r for r in range(rows)
+                    if box.bottom >= r * step_y - MARGIN_UM and box.top <= (r + 1) * step_y + MARGIN_UM]
+    if len(fitting_columns) != 1 or len(fitting_rows) != 1:
         raise ValueError(f"the vias of {gds_path} ({box}) fit no single window")
-    return columns[0], rows[0]
+    return fitting_columns[0], fitting_rows[0]
 
 
 def main():
@@ -109,6 +117,7 @@ def main():
     args = parser.parse_args()
 
     width, height = die_size(args.def_path)
+    columns, rows = grid(width, height)
     checked = {}
     for folder in args.folders:
         files = sorted(folder.glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
@@ -135,9 +144,9 @@ def main():
 
     if args.map:
         lines = []
-        for row in reversed(range(ROWS)):
-            lines.append(f"{row:2d} " + "".join("#" if (column, row) in checked else "." for column in range(COLUMNS)))
-        lines.append("   " + "".join(str(column % 10) for column in range(COLUMNS)))
+        for row in reversed(range(rows)):
+            lines.append(f"{row:2d} " + "".join("#" if (column, row) in checked else "." for column in range(columns)))
+        lines.append("   " + "".join(str(column % 10) for column in range(columns)))
         args.map.write_text("\n".join(lines) + "\n")
 
     if args.describe:
@@ -146,13 +155,13 @@ def main():
         except (ValueError, KeyError) as error:
             print(f"FAIL drc_windows: {error}")
             return 1
-        for column in range(COLUMNS):
-            for row in range(ROWS):
+        for column in range(columns):
+            for row in range(rows):
                 if (column, row) not in checked:
                     print(f"unchecked ({column},{row}): {logic.get((column, row), 0)} logic cells, "
                           f"{100 * min(covered.get((column, row), 0.0), 1.0):.0f}% under SRAM")
 
-    total = COLUMNS * ROWS
+    total = columns * rows
     if len(checked) < total:
         print(f"FAIL drc_windows: {len(checked)} of {total} windows checked, {total - len(checked)} never")
         return 1
