@@ -324,3 +324,134 @@ follows.
 
 So a chip that has integrated release 1.0 takes release 1.1 by swapping the GDS,
 netlist, SPEF and timing models, with no change to its floorplan, grid or clock tree.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function on a smaller outline, with spare cells (plan,
+section "Release 2.0: the same block on a smaller outline"). The ports, clocks, resets,
+modes, register map and scan scheme are those above. The outline, the pin positions,
+the supply straps and the figures of the layout change, and are given here. ``make
+r2-views`` builds its views into build/flow_2_0/views, the same set as release 1.0's.
+The figures come from the whole sign-off of the 2.0 layout and the own checks on it
+(runs/013).
+
+Outline and tiling
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 140.832
+     - 225.18
+     - 31,713
+   * - core
+     - 136.512
+     - 220.86
+     - 30,150
+
+The four slices stand in one column along the PHY as for release 1.0, slice 0 at the
+south and none mirrored or rotated. The column is 900.7 um tall without the gaps between
+slices, and the four dies take 126,850 um2 against 157,668 um2 for release 1.0's. The
+keep-outs are those of release 1.0: the abstract obstructs M1 to M9 over the whole
+outline, and the chip reaches each pin from outside on the pin's own layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (um), from the south-west corner of the die
+   * - west
+     - 264, 66 for each lane, in the order of release 1.0
+     - M4, M6 (``rx_clkN``)
+     - lane 0 4.57 to 54.97, lane 1 59.77 to 110.22, lane 2 114.97 to 165.42,
+       lane 3 170.17 to 220.62
+   * - east
+     - 119 (AXI4-Lite, ``irq``, clocks and resets), in the order of release 1.0
+     - M6, every pin
+     - 87.31 to 137.36, ``core_clk`` at 113.55 and ``cfg_clk`` at 113.87
+   * - north
+     - 17 (``trig_out``, ``trig_event``)
+     - M5
+     - 57.90 to 92.12
+   * - south
+     - 44 (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+     - M5, M7
+     - 57.28 to 92.82
+
+Every east pin is now on M6, because the pins stand over the 64-bit log SRAM and reach
+the logic across it above its obstructions. The chip's wires to them must arrive on M6.
+
+Power
+~~~~~
+
+The M9 pins are six straps of each net, 1.6 um wide, running the full height of the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 strap centres, from the west edge of the die (um)
+   * - VSS
+     - 19.16, 40.76, 62.36, 83.96, 105.56, 127.16
+   * - VDD
+     - 22.36, 43.96, 65.56, 87.16, 108.76, 130.36
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - block's drop, VDD
+     - 7.20 mV (1.14%), at the lane 2 FIFO
+   * - block's drop, VSS
+     - 6.47 mV (1.03%), at the lane 1 FIFO
+   * - left for the chip's grid up to the M9 straps, worst rail
+     - 5.4 mV (0.86%)
+   * - power of one slice at the workload, SS
+     - 139.3 mW, about 221 mA at 0.63 V
+
+The power per slice is that of release 1.0, on 80% of its area, so the chip's grid over
+a column of 2.0 slices carries about 25% more current per square micron.
+
+PHY lanes and clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane's pins keep release 1.0's order within a strip of a quarter of the west edge,
+and the data window that each lane needs is given in the 2.0 table of PHY lane capture
+timing (doc/phy_lanes_2_0.rst). Every lane is within its budget at SS and FF. The clock
+insertion of the 2.0 layout is in doc/clock_insertion_2_0.rst, whose tables have the
+same form as release 1.0's.
+
+Scan
+~~~~
+
+The 21 chains keep their ports and clocks. The core_clk chains 5 to 20 hold 636 or 637
+flops each, the 50 spare flops among them, and the lane and cfg_clk chains are those of
+release 1.0. The chain list of the 2.0 clock-tree stage gives each chain's flops in
+order.
+
+Spare cells for metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries 50 groups of spare cells spread over the standard-cell area, one
+for every 402 um2 of it. Each group holds two NAND2x1, two NOR2x1, two INVx2, a BUFx2
+and an AOI22x1 (all RVT), a scan flop SDFHx1 (LVT) and a TIELOx1 that holds every
+spare input low. doc/spare_cells_2_0.csv gives each spare's instance name, cell and
+place, written from the final layout by scripts/spare_cells.py.
+
+- A spare gate is fixed and kept by every step of the flow. Its outputs are open, so a
+  metal-only change cuts its inputs from the group's tie cell and wires them and its
+  output.
+- A spare flop is on a core_clk scan chain and on the core_clk tree, with SE on
+  ``scan_en``, and only its D is tied. A change that uses it connects D to the new logic
+  and may load its QN, which also drives the next flop's scan input. The chain order
+  stays, and the scan flush is run again on the changed netlist.

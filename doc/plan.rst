@@ -658,3 +658,90 @@ pins, pin order, outline, clock trees and the place of every release 1.0 cell to
 1.0 database, except the four tie cells, and its goals allow no moved cell and at most
 196 added cells (twice the 84 gates, plus a buffer on each of the eight crossing nets
 and five hold buffers at each of the four data pins).
+
+Release 2.0: the same block on a smaller outline
+------------------------------------------------
+
+The tester die carries four slices, so every square micron of the block counts four
+times, and release 1.0's outline at 48% leaves about half of its core to fill. Release
+2.0 puts release 1.1's function, its patched sources and synthesized netlist unchanged,
+on a core sized at 60% starting utilization, and adds spare cells for later metal-only
+changes. The ports, clocks, modes, constraints, locked limits and own targets stay as
+they are, as do the 1.6:1 outline with the long edge west and each interface on its
+edge. Releases 1.0 and 1.1 keep their outline and are still built and signed off.
+
+The 1.1 netlist takes 8,042 um2 with scan flops and the macros 10,065 um2, so 60% gives
+a core of about 30,180 um2. At 1.6:1 for the die with the 2.16 um margin, the core is
+2528 sites by 818 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Four slices (um2)
+   * - core, release 2.0
+     - 136.512
+     - 220.86
+     - 30,150
+     -
+   * - die, release 2.0
+     - 140.832
+     - 225.18
+     - 31,713
+     - 126,850
+   * - die, releases 1.0 and 1.1
+     - 156.978
+     - 251.10
+     - 39,417
+     - 157,668
+
+That is 60.06% utilization and a die of 1.599:1, and four slices take 30,818 um2 less.
+
+The macros are a third of the core, and the core is only 221 um tall, so release 1.0's
+column of four reference SRAMs and the 64-bit log SRAM (210 um of macro height) would
+leave the checker no way east. The 2.0 floorplan therefore builds two macro columns
+that share one channel:
+
+- The west band keeps four lane strips, now 55.2 um each. Each FIFO stands 14.5 um into
+  the core with its pins facing east, and each capture SRAM at 36 um with its pins facing
+  west, so the lane's decoder sits in the 13 um between them and around the FIFO.
+- The four reference SRAMs stand in one column at core x 93.0, turned so that their pins
+  face east, two at each end with a gap of 52 um between them, through which the checker
+  reaches the registers and the log.
+- The three error-log SRAMs stand along the east edge with their pins facing west, the
+  two 256x128 at the ends and the 64-bit one in the middle. The shared channel between
+  the two columns is 10 um wide and carries the hold buffers of both; a soft blockage
+  keeps logic out of it, and the register file sits where it widens beside the gap.
+- The AXI4-Lite, interrupt, clock and reset pins stay in the middle of the east edge, on
+  M6 over the 64-bit log SRAM, whose obstructions stop at M4. Each pin stands on an M6
+  track clear of the core's M6 strap pairs.
+- The checker keeps a strip of 40.3 um between the capture SRAMs and the reference
+  column. Release 1.0's checker strip was 40% full; this one is about half full, so the
+  floorplan was judged by trial placement and global routing, with the congestion map
+  and the worst paths read, before any detailed route (runs/012).
+
+The supply grid is release 1.0's, except that the M9 pairs, and the M7 straps under
+them, start 17 um into the core instead of 7.2 um. Release 1.0's offset leaves the log
+column without a pair, and the new one puts a VDD and a VSS strap over every macro of
+the 2.0 columns.
+
+.. image:: bert_rx_2_0_floorplan.png
+   :alt: placed cells of bert_rx release 2.0 coloured by unit, with the 15 SRAM macros named
+
+Spare cells
+~~~~~~~~~~~
+
+A block that is taped out is changed afterwards by metal-only ECOs, so release 2.0
+carries spare cells. After global placement, 50 groups are placed on an even grid of
+17.7 um over the standard-cell area, one for every 402 um2 of it. A group is two NAND2,
+two NOR2, two inverters, a buffer, an AOI22 and a scan flop, abutted in one row, with a
+tie-low cell that holds every spare input, 500 cells in all. The spare gates have their
+outputs open and are fixed and kept (dont_touch) by every later step. The spare flop is
+an ordinary scan flop of core_clk: the chain stitching takes it into the core_clk chain
+of its strip, the tree builder hangs it on its nearest leaf, and only D is tied. It is
+fixed in place but not kept, because a kept flop stops the tree builder. The core_clk
+chains then hold 636 or 637 flops each. doc/spare_cells_2_0.csv lists every spare with
+its cell and place.

@@ -1,6 +1,51 @@
 bert_rx releases
 ================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 5038907. It puts release 1.1's function on an outline sized at 60%
+starting utilization, 140.832 x 225.18 um (31,713 um2, 20% less than release 1.0's
+39,417 um2), and adds 50 groups of spare cells for metal-only changes. Its RTL is release
+1.1's: the frozen sources with the errored-lanes patch, synthesized by the same script
+into the same netlist. The ports, clocks, modes, constraints and register map are
+unchanged, and so is every target; the pin positions and the supply straps move with the
+outline. The layout was built anew from that netlist with its own floorplan (two macro
+columns sharing one channel, the east pins on M6 over the 64-bit log SRAM), a supply grid
+whose M9 pairs follow the new columns, and the spare cells placed after global placement.
+The first floorplan met 60% with no overflow at global routing and with setup and hold
+met, so no other was drawn (runs/012). The release has a sign-off configuration of its
+own, signoff/bert_rx_2_0.toml, with the same locked limits, a goal of at most 32,000 um2
+of die and the four faults of the errored-lanes logic as faults that the sign-off
+plants; the bench fails on each of them. From a clean checkout of commit 5038907,
+``make signoff`` printed SIGNOFF PASS for releases 1.0, 1.1 and 2.0 with every own
+check passing on the three layouts (run 023), and ``signoff run
+signoff/bert_rx_2_0.toml --release`` passed with nothing open (run 024).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make r2-views`` builds the same set of views as release 1.0's into
+build/flow_2_0/views: GDS, LEF abstract with the new outline and pins, timing models at
+SS, TT and FF written one corner a session without port driving cells, the netlist,
+SPEF and the SDC of both modes. The integration notes (section "Release 2.0") give the
+outline, the pin spans, the supply straps, the drop and the spare cells, and the 2.0
+tables of PHY lane capture timing and clock insertion give the figures of the new
+layout. doc/spare_cells_2_0.csv lists the 500 spare cells.
+
+Estimated or unchecked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.0 and 1.1 below holds for release 2.0 too, and further:
+
+- DRC of the whole die is not finished. The sign-off's drc check runs the deck on 69 of
+  the 2.0 die's 345 windows a run. Its default draw and 16 further seeds checked 287
+  windows with no violation (run 025). The other 58 hold no logic cell and lie under
+  the SRAM columns; runs/013 lists them.
+- The spare cells were placed and routed with the design and pass every check of it,
+  but no metal-only change has been made with them, so their use is untried.
+- Hold at FF has 3.1 ps to spare in both modes, against 6.9 ps in release 1.0.
+
 Release 1.1
 -----------
 

@@ -219,3 +219,57 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - not routed
      - not measured
      - 50,685 / not counted
+   * - :doc:`021 <012-release-2.0-floorplan>`, release 2.0, first floorplan at 60%, trial placement to routing
+     - routed, ECO stage with nothing to repair
+     - 47.5 (flow, SS)
+     - 0.0
+     - 27.7 (SS), 7.0 (FF)
+     - 0
+     - 0
+     - 18,896
+     - 50,951 / 57,758
+   * - :doc:`022 <013-release-2.0-runs>`, whole sign-off of the release 2.0 layout, with ``--record``
+     - whole sign-off (SIGNOFF PASS, 29 checks, four planted faults caught), own checks on the 2.0 layout
+     - 54.2 (sign-off)
+     - 0.0
+     - 3.1 (FF), both modes
+     - 0
+     - 0
+     - 18,721
+     - 50,951 / 57,758
+   * - :doc:`023 <013-release-2.0-runs>`, make signoff from a clean clone of commit 5038907
+     - synthesis to views of the three releases, whole sign-off of each (SIGNOFF PASS), own checks on the three layouts
+     - 54.2 (2.0), 53.9 (1.0, 1.1)
+     - 0.0
+     - 3.1 (2.0, FF), 6.9 (1.0, 1.1)
+     - 0
+     - 0
+     - 18,721 (2.0)
+     - 50,951 / 57,758 (2.0)
+   * - :doc:`024 <013-release-2.0-runs>`, release bars of release 2.0 on run 023's build
+     - whole sign-off with ``--release`` (SIGNOFF PASS, 30 checks, nothing open)
+     - 54.2 (sign-off)
+     - 0.0
+     - 3.1 (FF), both modes
+     - 0
+     - 0
+     - 18,721
+     - 50,951 / 57,758
+   * - :doc:`025 <013-release-2.0-runs>`, drc check on the 2.0 layout with 16 seeds chosen by probe draws
+     - 16 drc runs, all passed; 287 of 345 windows checked with run 022's default draw
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in the windows checked
+     - 18,721
+     - 50,951 / 57,758
+   * - :doc:`026 <013-release-2.0-runs>`, CI in a fresh clone of commit 5038907, three lanes side by side
+     - through placement of releases 1.0 and 2.0, 22 steps passed in 10 min 45 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 50,951 / not counted

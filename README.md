@@ -8,25 +8,56 @@ checks CRC and FEC, counts bit, symbol and per-lane burst errors, logs errored f
 captures raw words around a trigger and is programmed over AXI4-Lite. It is one flat
 ASAP7 block with 15 SRAM macros and about 50,000 cells.
 
-![bert_rx routed](doc/bert_rx_layout.png)
+![bert_rx routed](doc/bert_rx_2_0_layout.png)
 
-The picture is the routed layout of release 1.0, drawn by flow/picture.tcl at 0.5 um a
-pixel without the supply straps (`make layout-picture`). Release 1.1 adds 88 cells to
-it and moves none.
+The picture is the routed layout of release 2.0, drawn by flow/picture.tcl at 0.5 um a
+pixel without the supply straps (`make r2-layout-picture`). Releases 1.0 and 1.1 have
+the larger outline of doc/bert_rx_layout.png.
 
-**Release 1.1 is current: commit `fc93014`, signed off.** It adds ERRORED_LANES to
+**Release 2.0 is current: commit `5038907`, signed off.** It is release 1.1's function
+on an outline sized at 60% starting utilization, 140.832 x 225.18 um (31,713 um2, a
+fifth less than release 1.0's 39,417 um2), with 50 groups of spare cells for metal-only
+changes (plan section "Release 2.0: the same block on a smaller outline"). From a clean
+checkout of that commit, `make signoff` rebuilt releases 1.0 and 1.1 and built release
+2.0, printed SIGNOFF PASS for all three and passed every own check on the three
+layouts (run 023), and `signoff run signoff/bert_rx_2_0.toml --release` passed with
+nothing open (run 024). CI passed its 22 steps in 10 minutes 45 seconds at that commit (run 026).
+The commits after it add only these records, this README and the documents' text; the
+layouts, their sources, the flow, the checks and the sign-off configurations are
+unchanged. doc/release.rst says what each release holds and what is estimated or
+unchecked.
+
+## Release 2.0: targets and results
+
+Figures from runs 021 to 024 on the layout that commit `5038907` builds, against release
+1.0's where they differ (runs/013 has the full comparison).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Starting utilization, outline | 60% within 0.5 points, 1.6:1, long edge west; die at most 32,000 um2 | 60.06%, die 140.832 x 225.18 um (31,713 um2, 1.599:1) | floorplan check (`--release 2.0`), sign-off `goals` |
+| Setup and hold, sign-off, both modes, SS, TT, FF | no negative slack | setup +54.2 ps (func SS), hold +3.1 ps (FF) | sign-off `slack` |
+| Global routing | no overflow before detailed routing | 0, 22.42% of the resources used (1.0: 16.90%) | flow log, runs/012 |
+| Cycles per flit, trigger latency (bench, worst run) | at most 8.0, at most 17 | 8.00, 15.23 | sign-off `bench`, goals |
+| Planted faults of the errored-lanes logic | each fails the bench | all four | sign-off `faults` |
+| Equivalence, RTL and gate simulation | pass | pass; placed netlist equal to the patched RTL | sign-off `equiv`, `rtl`, `gatesim`; `make r2-equivalence-place` |
+| core_clk and cfg_clk insertion, skew (routed, SS) | 350 ps, 80 ps | 274.6 ps, 37.7 ps | scripts/check_clocks.py |
+| rx_clk insertion, capture skew; PHY lane table | 350 ps, 80 ps; within budget | at most 103.4 ps, at most 1.6 ps; all four lanes (doc/phy_lanes_2_0.rst) | scripts/check_clocks.py, scripts/phy_table.py |
+| SLVT share of cells | at most 35% | 5.21% of 57,758 | scripts/check_slvt.py |
+| Static IR drop per rail (SS) | at most 2% | 1.14% (VDD), 1.03% (VSS) | sign-off `ir` |
+| Spare cells | about 1% of the cells, one group per 400 um2, scan flops on the chains | 500 cells in 50 groups, one per 402 um2; 50 spare flops in the core_clk chains of 636 or 637 | floorplan check, scan flush, doc/spare_cells_2_0.csv |
+| Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,884 flops, all flushed | floorplan check, scripts/check_scan.py |
+| Coverage of lines and branches | at least 90% | 98.2%, 97.9% | sign-off `coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
+| DRC | no violation in any window | none in 287 of 345 windows (default draw and 16 seeds); 58 windows under the SRAM columns, with no logic cell, not yet checked | sign-off `drc`, runs/013 |
+
+## Release 1.1: targets and results
+
+**Release 1.1 is commit `fc93014`, and it is signed off.** It adds ERRORED_LANES to
 error-log record bits 312:309, made as an ECO on release 1.0's routed database
 (eco/errored_lanes, plan section "Release 1.1: errored lanes"). From a clean checkout
 of that commit, `make signoff` rebuilt release 1.0 byte for byte and release 1.1 from
-it, printed SIGNOFF PASS for both and passed every own check on both layouts (run 014),
-and `signoff run signoff/bert_rx_1_1.toml --release` passed with nothing open (run 015).
-The commits after it add only these records, this README, the documents' references to
-these runs, the DRC window count (scripts/drc_windows.py), which no build or sign-off
-step runs, and CI's running of its steps in two lanes (scripts/ci.py); the layout, its
-sources and the steps themselves are unchanged. doc/release.rst says what each
-release holds and what is estimated or unchecked.
-
-## Release 1.1: targets and results
+it and printed SIGNOFF PASS for both (run 014), and `signoff run
+signoff/bert_rx_1_1.toml --release` passed with nothing open (run 015).
 
 Figures from runs 011, 014, 015 and 017 to 019 on the layout that commit `fc93014` builds
 (the same files in each run). The outline, utilization and the synthesis of release 1.0
@@ -78,30 +109,30 @@ views and are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification and review table (with the change's findings 15 to 17), the
-full RTL, its reference model and bench (12 runs), the constraints by mode, synthesis
-at the planned size, the floorplan on the agreed outline, grid, scan, clock trees,
-routing and GDS, the ECO stage, the hand-off views with the integration notes and the
-PHY lane table, release 1.0 and its runs, release 1.1 with its ECO, its own sign-off
-configuration and its runs, and DRC of every window of the release 1.1 layout: the
-sign-off's drc check runs the kit's deck on a fifth of the die's 416 windows a run,
-drawn by its seed and weighted so that windows of fill alone or under the SRAM macros
-are rarely drawn, and runs 017 to 019 ran it with the default draw and 59 seeds, the
-later ones chosen by probe draws, until every window had been checked at least once,
-with no violation (runs/011).
+Closed: the specification and review table (with the findings 15 to 17 of release 1.1
+and 18 to 21 of release 2.0), the full RTL, its reference model and bench (12 runs),
+the constraints by mode, synthesis at the planned size, the floorplans of both outlines,
+grids, scan, clock trees, routing and GDS, the ECO stage, the hand-off views with the
+integration notes, the PHY lane tables and the spare-cell list, releases 1.0, 1.1 and
+2.0 with their sign-off configurations and runs, the four planted faults of the
+errored-lanes logic, which the 2.0 sign-off plants and the bench catches, and DRC of
+every window of the release 1.1 layout: the sign-off's drc check runs the kit's deck on
+a fifth of the die's windows a run, drawn by its seed and weighted so that windows of
+fill alone or under the SRAM macros are rarely drawn, and runs 017 to 019 ran it with
+the default draw and 59 seeds, the later ones chosen by probe draws, until every one of
+the 416 windows had been checked at least once, with no violation (runs/011).
 
-Open: release 1.0's layout was checked by DRC on the 84 windows of its default draw
-alone, as its release note says; the further runs were made on the release 1.1 layout.
-The drc check does not judge the markers of the 15 rules that stock blocks of the kit
-break too, and takes the SRAM macros as black boxes. CI passed in 9 minutes 59
-seconds on this machine with nothing else running (run 020, commit 9403107), its release
-and layout checks side by side; one after another its steps took 20 minutes 45 seconds
-here, and 17 minutes 7 seconds on the machine before (run 016). Known weaknesses: the SRAM views are typical only; the equivalence proofs hold
-with scan_en at 0; no mutant of the draw lies in the release 1.1 logic; mutant 9
-shortens a lane's recovery in a way no check from the ports can see, and mutants 90, 97
-and 100 change no register but stay survivors in the check's own count; the locked
-limits give the lane budgets against the pin only in mode `func`; the tiling of four
-slices is the block's proposal to chip integration.
+Open: DRC of the release 2.0 layout covers 287 of the die's 345 windows, all without violation (run 025); the other 58 hold no logic cell and lie under the SRAM columns, which the check's draw seldom picks, and more seeds are still to be run (runs/013). Release 1.0's layout was checked by DRC on the 84 windows of its default
+draw alone, as its release note says. The drc check does not judge the markers of the
+15 or 16 rules that stock blocks of the kit break too, and takes the SRAM macros as black
+boxes. Known weaknesses: the SRAM views are typical only; the equivalence proofs
+hold with scan_en at 0; no mutant of the draw lies in the release 1.1 logic, which the
+planted faults test instead; mutant 9 shortens a lane's recovery in a way no check from
+the ports can see, and mutants 90, 97 and 100 change no register but stay survivors in
+the check's own count; the locked limits give the lane budgets against the pin only in
+mode `func`; the tiling of four slices is the block's proposal to chip integration; the
+spare cells have not yet been used in a metal-only change; hold at FF has 3.1 ps to
+spare on the 2.0 layout.
 
 ## Building and testing
 
@@ -109,19 +140,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It first runs the model's self-test, rebuilds the cases, and runs the unit benches and
-the unknown-output check. Two lanes then run side by side (scripts/ci.py). One runs the
-sign-off command's lock, design and bench checks on release 1.0, builds the release 1.1
-sources and runs its unknown-output check and the same sign-off checks with mutants and
-coverage on it. The other runs the flow through placement with its own checks, the
-equivalence of the placed netlist with the RTL, the early sign-off on the placed layout
-and the floorplan check. Release 1.0's mutants and coverage cannot change, since its RTL
-and bench are frozen, so CI runs them on release 1.1, whose bench holds all of 1.0's.
-`make bench` runs the top-level bench alone, `make views` and `make eco-views` build the
-layouts and hand-off views of releases 1.0 and 1.1, and `make signoff` rebuilds both
-from a clean checkout, runs the whole sign-off of each (signoff/bert_rx.toml,
-signoff/bert_rx_1_1.toml) and then the project's own checks and the synthesized
-netlists' equivalence with their RTL.
+It first runs the model's self-test, rebuilds the cases, runs the unit benches and the
+unknown-output check, and builds the release 1.1 sources. Three lanes then run side by
+side (scripts/ci.py). One runs the sign-off command's lock, design and bench checks on
+release 1.0, and release 1.1's unknown-output check and the same sign-off checks with
+mutants and coverage. The second runs release 1.0's flow through placement with its own
+checks, the equivalence of the placed netlist with the RTL, the early sign-off on the
+placed layout and the floorplan check. The third does the same for release 2.0. Release
+1.0's mutants and coverage cannot change, since its RTL and bench are frozen, so CI runs
+them on release 1.1, whose bench holds all of 1.0's. `make bench` runs the top-level
+bench alone, `make views`, `make eco-views` and `make r2-views` build the layouts and
+hand-off views of releases 1.0, 1.1 and 2.0, and `make signoff` rebuilds all three from
+a clean checkout, runs the whole sign-off of each (signoff/bert_rx.toml,
+signoff/bert_rx_1_1.toml, signoff/bert_rx_2_0.toml) and then the project's own checks
+and the equivalence proofs of each.
 
 The project needs the ASAP7 kit and the flow scripts' platform (through `$PDK_ROOT` and
 `$FLOW_HOME`), Verilator, Yosys, OpenROAD and KLayout, the sign-off command `signoff`,
@@ -135,12 +167,12 @@ with their versions and the steps they run. Every build result is made under `bu
 | rtl/ | SystemVerilog, one module per file; `bert_rx` is the top |
 | tb/ | top-level testbench, macro models, unknown-output bench, bench runner |
 | model/ | Python reference model |
-| tests/ | case generator, generated cases, unit benches |
+| tests/ | case generator, generated cases, unit benches, faults that the 2.0 sign-off plants |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's own |
 | flow/ | layout scripts by stage |
 | tools/ | tool-specific command lines and scripts |
 | scripts/ | checks and build scripts |
-| signoff/ | sign-off configurations of both releases and the locked limits; a pending list only while an item is open |
-| doc/ | plan (the specification), interface, integration notes, clock insertion and PHY lane tables, design review, release note |
+| signoff/ | sign-off configurations of the three releases and the locked limits; a pending list only while an item is open |
+| doc/ | plan (the specification), interface, integration notes, clock insertion and PHY lane tables of both outlines, spare-cell list, design review, release note |
 | eco/ | changes made as ECOs on a released database: RTL and bench patches and layout steps |
 | runs/ | run table and run records |
