@@ -38,10 +38,11 @@ Estimated or unchecked
 
 Everything listed for releases 1.0 and 1.1 below holds for release 2.0 too, and further:
 
-- DRC of the whole die is not finished. The sign-off's drc check runs the deck on 69 of
-  the 2.0 die's 345 windows a run. Its default draw and 16 further seeds checked 287
-  windows with no violation (run 025). The other 58 hold no logic cell and lie under
-  the SRAM columns; runs/013 lists them.
+- DRC was run on every one of the 2.0 die's 345 windows, each at least once. The
+  sign-off's drc check runs the deck on 69 windows a run, drawn by its seed; its default
+  draw and 51 seeds, most chosen by probe draws, found no violation (runs 025 and 027,
+  runs/014). Each window was checked as a clip, with the SRAM macros as black boxes,
+  and the markers of the 13 to 16 rules that stock blocks break too were not judged.
 - The spare cells were placed and routed with the design and pass every check of it,
   but no metal-only change has been made with them, so their use is untried.
 - Hold at FF has 3.1 ps to spare in both modes, against 6.9 ps in release 1.0.

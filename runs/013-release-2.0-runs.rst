@@ -220,6 +220,9 @@ window of the 2.0 die is therefore not finished; the further seeds that the prob
 found (91, 76, 87, 100, 81 and about thirty more, most adding one or two windows) were
 not run, and 19 of the 58 windows were drawn by none of the 132 probes.
 
+Run 027 (runs/014) later ran 35 further seeds on the same layout, and the 58 windows
+were then checked too, with no violation.
+
 CI
 --
 

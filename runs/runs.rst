@@ -273,3 +273,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - not routed
      - not measured
      - 50,951 / not counted
+   * - :doc:`027 <014-release-2.0-drc-coverage>`, drc check on the rebuilt 2.0 layout with the default draw, run 025's 16 seeds and 35 seeds chosen by probe draws
+     - 52 drc runs, all passed; all 345 windows checked
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in all 345 windows
+     - 18,721
+     - 50,951 / 57,758

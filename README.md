@@ -22,14 +22,14 @@ checkout of that commit, `make signoff` rebuilt releases 1.0 and 1.1 and built r
 2.0, printed SIGNOFF PASS for all three and passed every own check on the three
 layouts (run 023), and `signoff run signoff/bert_rx_2_0.toml --release` passed with
 nothing open (run 024). CI passed its 22 steps in 10 minutes 45 seconds at that commit (run 026).
-The commits after it add only these records, this README and the documents' text; the
+The commits after it add only these records (among them the DRC of the last 58 windows, run 027), this README and the documents' text; the
 layouts, their sources, the flow, the checks and the sign-off configurations are
 unchanged. doc/release.rst says what each release holds and what is estimated or
 unchecked.
 
 ## Release 2.0: targets and results
 
-Figures from runs 021 to 024 on the layout that commit `5038907` builds, against release
+Figures from runs 021 to 025 and 027 on the layout that commit `5038907` builds, against release
 1.0's where they differ (runs/013 has the full comparison).
 
 | Target | Limit | Measured | Source |
@@ -48,7 +48,7 @@ Figures from runs 021 to 024 on the layout that commit `5038907` builds, against
 | Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,884 flops, all flushed | floorplan check, scripts/check_scan.py |
 | Coverage of lines and branches | at least 90% | 98.2%, 97.9% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| DRC | no violation in any window | none in 287 of 345 windows (default draw and 16 seeds); 58 windows under the SRAM columns, with no logic cell, not yet checked | sign-off `drc`, runs/013 |
+| DRC | no violation in any window | none; all 345 windows checked, each at least once | sign-off `drc`, default draw and 51 seeds (runs 025 and 027), scripts/drc_windows.py |
 
 ## Release 1.1: targets and results
 
@@ -120,11 +120,13 @@ every window of the release 1.1 layout: the sign-off's drc check runs the kit's 
 a fifth of the die's windows a run, drawn by its seed and weighted so that windows of
 fill alone or under the SRAM macros are rarely drawn, and runs 017 to 019 ran it with
 the default draw and 59 seeds, the later ones chosen by probe draws, until every one of
-the 416 windows had been checked at least once, with no violation (runs/011).
+the 416 windows had been checked at least once, with no violation (runs/011), and the
+same for all 345 windows of the release 2.0 layout with its default draw and 51 seeds
+(runs 025 and 027, runs/013 and runs/014).
 
-Open: DRC of the release 2.0 layout covers 287 of the die's 345 windows, all without violation (run 025); the other 58 hold no logic cell and lie under the SRAM columns, which the check's draw seldom picks, and more seeds are still to be run (runs/013). Release 1.0's layout was checked by DRC on the 84 windows of its default
+Open: release 1.0's layout was checked by DRC on the 84 windows of its default
 draw alone, as its release note says. The drc check does not judge the markers of the
-15 or 16 rules that stock blocks of the kit break too, and takes the SRAM macros as black
+13 to 16 rules that stock blocks of the kit break too, and takes the SRAM macros as black
 boxes. Known weaknesses: the SRAM views are typical only; the equivalence proofs
 hold with scan_en at 0; no mutant of the draw lies in the release 1.1 logic, which the
 planted faults test instead; mutant 9 shortens a lane's recovery in a way no check from
