@@ -74,12 +74,12 @@ overflows the FIFOs, which then recover as described under "Resets".
 Registers
 ---------
 
-Every register is 32 bits wide at a word-aligned byte address. Bits not listed read
-as 0 and ignore writes. A write changes only the bytes that WSTRB selects, in
-registers as in the staging register. Reset values apply after ``cfg_rst_n`` for the ``cfg_clk``
-registers (CTRL, IRQ_EN, TRIG_MASK, CAPTURE_POST, REF_THRESHOLD, SCRATCH, EVENTS) and
-after ``core_rst_n`` for all that STATUS, LOG_COUNT, CAPTURE_STOP and the counters
-show.
+Every register is 32 bits wide at a word-aligned byte address. Address bits 1:0 are
+ignored. Bits not listed read as 0 and ignore writes. A write changes only the bytes
+that WSTRB selects, in registers as in the staging register. Reset values apply after
+``cfg_rst_n`` for the ``cfg_clk`` registers (CTRL, IRQ_EN, TRIG_MASK, CAPTURE_POST,
+REF_THRESHOLD, SCRATCH, EVENTS) and after ``core_rst_n`` for all that STATUS, LOG_COUNT,
+CAPTURE_STOP and the counters show.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,9 @@ clearing write meet in one ``cfg_clk`` cycle, the event wins and the bit stays s
      - OVERFLOW: a lane FIFO was full when a word arrived (one bit per lane), set when
        the lane's recovery is acknowledged, about 15 core cycles later
    * - 7:4
-     - CLOCK_LOSS: a lane clock stopped for 64 core cycles (one bit per lane)
+     - CLOCK_LOSS: a lane clock gave no rising edge for 64 core cycles less three of its
+       own periods, within one core cycle (about 57 core cycles at 32 GT/s and 61 at
+       64 GT/s); one bit per lane
    * - 8
      - DESKEW_ERROR: the lanes could not be aligned within 32 lane words
    * - 9
@@ -223,12 +225,12 @@ Counters
 
 Counters run on ``core_clk``. Writing COMMAND.SNAPSHOT copies every counter into its
 snapshot register at one core clock edge before the write's response is sent, so any
-read issued after BVALID returns the new snapshot. Each counter
-occupies two words: the low 32 bits at the offset and bits [47:32] at offset + 4.
-COMMAND.CLEAR_COUNTERS zeroes the counters and the histograms (not the snapshots), and
-so does a core reset, which also zeroes the snapshots. A flit in progress at the clear
-is counted whole after it, and the sequence number restarts at 0. A burst run still
-open at the clear is counted after it.
+read issued after BVALID returns the new snapshot. Each counter occupies two words: the
+low 32 bits at the offset and bits [47:32] at offset + 4. COMMAND.CLEAR_COUNTERS zeroes
+the counters and the histograms (not the snapshots), and so does a core reset, which
+also zeroes the snapshots. A flit in progress at the clear is counted whole after it,
+and the sequence number restarts at 0. A burst run still open at the clear is counted
+after it. Written together, SNAPSHOT takes the counts before the clear.
 
 .. list-table::
    :header-rows: 1
@@ -295,29 +297,31 @@ register changes.
 Capture window
 ~~~~~~~~~~~~~~
 
-Entry ``e`` of lane ``l`` is the 64-bit word at ``0x8000 + 0x800 * l + 8 * e``, low
-half first. Setting CTRL.CAPTURE_ARM (a rising edge of the bit) clears CAPTURE_DONE
-and starts capture. Every core cycle, the capture writes entry ``a`` of all four lanes
-with each lane FIFO's output word of that cycle (the last word read, when none was read
-in the cycle), and ``a`` counts up modulo 256. When ``trig_out`` pulses, the capture
-writes CAPTURE_POST more cycles, stops, sets CAPTURE_DONE and the CAPTURE_DONE event,
-and shows the entry written last in CAPTURE_STOP. The oldest entry is then
-CAPTURE_STOP + 1 modulo 256. The entry written in the cycle in which ``trig_out`` is
-high is the trigger entry, and CAPTURE_POST entries follow it. Each arm starts at entry
-0. Clearing CAPTURE_ARM stops the capture without setting CAPTURE_DONE and leaves
-CAPTURE_STOP unchanged, and a capture stopped by a core reset stays stopped until
-software arms it again. Reads while CAPTURE_RUN is set are answered with SLVERR and
-return 0.
+Entry ``e`` of lane ``l`` is the 64-bit word at ``0x8000 + 0x800 * l + 8 * e``, low half
+first. Setting CTRL.CAPTURE_ARM (a rising edge of the bit) clears CAPTURE_DONE and
+starts capture. Every core cycle, the capture writes entry ``a`` of all four lanes with
+each lane FIFO's output word of that cycle (the last word read, when none was read in
+the cycle), and ``a`` counts up modulo 256. When ``trig_out`` pulses, the capture writes
+CAPTURE_POST more cycles, stops, sets CAPTURE_DONE and the CAPTURE_DONE event, and shows
+the entry written last in CAPTURE_STOP. The oldest entry is then CAPTURE_STOP + 1 modulo
+256. The entry written in the cycle in which ``trig_out`` is high is the trigger entry,
+and CAPTURE_POST entries follow it. Each arm starts at entry 0. Clearing CAPTURE_ARM
+stops the capture without setting CAPTURE_DONE and leaves CAPTURE_STOP unchanged, and a
+capture stopped by a core reset stays stopped until software arms it again. A further
+``trig_out`` pulse before the capture stops changes nothing. CAPTURE_POST is taken when
+``trig_out`` pulses, and a later write applies to the next capture. Reads while
+CAPTURE_RUN is set are answered with SLVERR and return 0.
 
 Error log
 ~~~~~~~~~
 
-The checker writes one 320-bit record for each errored flit while CTRL.LOG_EN is set,
-at record LOG_COUNT, and increments LOG_COUNT. When LOG_COUNT is 256 the log is full
+The checker writes one 320-bit record for each errored flit while CTRL.LOG_EN is set, at
+record LOG_COUNT, and increments LOG_COUNT. When LOG_COUNT is 256 the log is full
 (STATUS.LOG_FULL), and each further errored flit sets the LOG_DROP event and is not
-logged. COMMAND.LOG_CLEAR sets LOG_COUNT to 0. A record that meets the clear is
-written as record 0, and LOG_COUNT is then 1. The holding register has no reset, so
-words 1 to 9 are undefined until word 0 of some record has been read.
+logged, while LOG_EN is set. With LOG_EN at 0 nothing is written or dropped.
+COMMAND.LOG_CLEAR sets LOG_COUNT to 0. A record that meets the clear is written as
+record 0, and LOG_COUNT is then 1. The holding register has no reset, so words 1 to 9
+are undefined until word 0 of some record has been read.
 
 Word ``w`` (0 to 9) of record ``r`` is at ``0xC000 + 0x40 * r + 4 * w``. Reading word 0
 copies the whole record into a holding register and returns its word 0. Reading words
@@ -443,11 +447,20 @@ served.
 reset has ended and the core domain has emptied its FIFO through a handshake. While any
 lane is held, all four lanes are read and discarded, the deskew, flit and reference
 locks drop, and the block locks again on the next SKP ordered set after every lane is
-back. A lane whose FIFO overflows, or whose clock stops for 64 core cycles, is held in
-the same way, and its OVERFLOW or CLOCK_LOSS event is set. An overflowed lane recovers
-by itself through the same handshake; its sticky OVERFLOW bit stays set until software
-clears it. A reset alone never sets OVERFLOW or CLOCK_LOSS, for a FIFO that did not
-fill or a clock that did not stop.
+back. A lane whose FIFO overflows, or whose clock gives no rising edge for 64 core
+cycles less three lane clock periods (about 57 core cycles at 32 GT/s and 61 at 64
+GT/s), is held in the same way, and its OVERFLOW or CLOCK_LOSS event is set. An
+overflowed lane recovers by itself through the same handshake; its sticky OVERFLOW bit
+stays set until software clears it. A lane whose clock has not run since its reset stays
+held, with no event, until its clock starts. A reset alone never sets OVERFLOW or
+CLOCK_LOSS, for a FIFO that did not fill or a clock that did not stop.
+
+A lane that stops delivering words while the block is aligned stalls the join, whatever
+the cause: a stopped lane clock, a lane that loses block lock after a bad sync header or a
+misplaced SKP_END, or a line whose framing does not match ENCODING. The join waits for the
+silent lane, so the other lanes' FIFOs fill and OVERFLOW can be set on healthy lanes before
+the silent lane is held or locks again. Every lane then recovers. A line that does not match
+ENCODING never locks, and it may set DESKEW_ERROR, MARKER_MISMATCH and OVERFLOW.
 
 The first transfer after any reset ends is handled normally: the AXI slave raises its
 READY signals only once its reset has ended, and a lane's first words after its reset

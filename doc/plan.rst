@@ -205,7 +205,8 @@ marked beat at any other count drops the partial flit and sets FLIT_LOCK_LOSS wh
 aligner was locked. Flit lock (STATUS.FLIT_LOCK) is gained when a flit that started on
 a marked beat has a good CRC, and is lost after four consecutive flits with a bad CRC,
 on a marker mismatch, and whenever deskew lock is lost. FLIT_LOCK_LOSS is set at every
-loss of flit lock, whatever its cause.
+loss of flit lock, whatever its cause. A core reset clears the locks without
+FLIT_LOCK_LOSS or REF_LOCK_LOSS.
 
 Reference lock
 ~~~~~~~~~~~~~~
@@ -230,8 +231,8 @@ Checked flits
 
 A flit is checked when FLIT_LOCK, REF_LOCK and CTRL.CHECK_EN are all set at its first
 beat. Only checked flits are counted, logged, enter the histograms and raise
-BIT_ERROR, LANE_ERROR, CRC_ERROR and FEC_ERROR. The flits around any loss of lock are
-therefore never counted.
+BIT_ERROR, LANE_ERROR, CRC_ERROR and FEC_ERROR. The flit right after the flit that loses
+a lock may still be checked; the flits after it are not counted until lock returns.
 
 The counters change only at the end of a checked flit, all together, so a snapshot is
 always consistent. A checked flit that is cut short (by a marker at a wrong beat or a
@@ -366,7 +367,10 @@ skid buffer (the credit window of FIFO read latency plus decoder latency plus on
 words), the skid buffer itself (8) and the synchronizer delay of the read pointer seen
 by the write side (about 3 words). That is 49 words, so 64 entries leave 15 words of
 margin, and the full flag, which sees a read pointer 2 to 3 rx cycles old, never trips
-in normal operation. The deskew range of 32 words is 256 bytes of a lane, four flits.
+in normal operation while every lane delivers words. A lane that stops delivering
+words while aligned stalls the join, and the other lanes' FIFOs can then fill (see the
+interface specification, section "Resets"). The deskew range of 32 words is 256 bytes
+of a lane, four flits.
 
 Memories
 --------
