@@ -442,16 +442,24 @@ eco-tables:
 # starting utilization, with spare cells. The stage scripts are release 1.0's but for the floorplan, the
 # grid and the spare cells, which have 2.0 scripts of their own.
 
-R2 := build/flow_2_0
+R2_RELEASE := 2.0
+R2_NAME := $(subst .,_,$(R2_RELEASE))
+R2 := build/flow_$(R2_NAME)
 R2_LAYOUT := $(R2)/layout
+R2_SOURCE_GOAL := eco-source
+R2_SOURCE := $(ECO_SOURCE)
+R2_SOURCES := $(patsubst %,$(R2_SOURCE)/%,$(SOURCES))
+R2_PATCHES := $(ECO_CHANGE)/rtl.patch
+R2_SYNTH_GOAL := eco-synth
+R2_SYNTH := $(ECO_FLOW)
 
 .PHONY: r2-floorplan r2-pdn r2-scan r2-place r2-cts r2-global-route r2-route r2-final r2-eco
 
-r2-floorplan: eco-synth
+r2-floorplan: $(R2_SYNTH_GOAL)
 	@mkdir -p $(R2_LAYOUT)
-	$(STAMP) $(R2)/floorplan.stamp --inputs $(ECO_FLOW)/synth.stamp $(CONSTRAINTS) flow/setup.tcl flow/floorplan_2_0.tcl \
+	$(STAMP) $(R2)/floorplan.stamp --inputs $(R2_SYNTH)/synth.stamp $(CONSTRAINTS) flow/setup.tcl flow/floorplan_2_0.tcl \
 	  --outputs $(R2_LAYOUT)/2_floorplan.odb $(R2_LAYOUT)/2_floorplan.def --log $(R2_LAYOUT)/2_floorplan.log \
-	  -- FLOW_INPUT=$(ECO_FLOW)/synth/bert_rx.v FLOW_OUTPUT=$(R2_LAYOUT)/2_floorplan $(LAYOUT) flow/floorplan_2_0.tcl
+	  -- FLOW_INPUT=$(R2_SYNTH)/synth/bert_rx.v FLOW_OUTPUT=$(R2_LAYOUT)/2_floorplan $(LAYOUT) flow/floorplan_2_0.tcl
 
 r2-pdn: r2-floorplan
 	$(STAMP) $(R2)/pdn.stamp --inputs $(R2)/floorplan.stamp flow/pdn_2_0.tcl \
@@ -553,15 +561,15 @@ congestion-map: global-route
 	$(call CONGESTION_MAP,$(FLOW)/layout/7_global_route.def,release_1_0)
 
 r2-congestion-map: r2-global-route
-	$(call CONGESTION_MAP,$(R2_LAYOUT)/7_global_route.def,release_2_0)
+	$(call CONGESTION_MAP,$(R2_LAYOUT)/7_global_route.def,release_$(R2_NAME))
 
 .PHONY: r2-layout-picture r2-floorplan-picture
 r2-layout-picture: r2-eco
-	FLOW_INPUT=$(R2)/final/bert_rx.def FLOW_PICTURE=doc/bert_rx_2_0_layout.png FLOW_PICTURE_RESOLUTION=0.5 \
+	FLOW_INPUT=$(R2)/final/bert_rx.def FLOW_PICTURE=doc/bert_rx_$(R2_NAME)_layout.png FLOW_PICTURE_RESOLUTION=0.5 \
 	  $(PICTURE) flow/picture.tcl
 
 r2-floorplan-picture: r2-eco
-	klayout -zz -r flow/floorplan_picture.py -rd def=$(R2)/final/bert_rx.def -rd png=doc/bert_rx_2_0_floorplan.png
+	klayout -zz -r flow/floorplan_picture.py -rd def=$(R2)/final/bert_rx.def -rd png=doc/bert_rx_$(R2_NAME)_floorplan.png
 
 .PHONY: r2-gds r2-views r2-spare-list r2-own-checks
 
@@ -598,19 +606,19 @@ r2-views: r2-gds
 
 # The committed list of spare cells, from the final layout
 r2-spare-list: r2-eco
-	python3 scripts/spare_cells.py $(R2)/final/bert_rx.def --out doc/spare_cells_2_0.csv \
-	  --source "the release 2.0 layout"
+	python3 scripts/spare_cells.py $(R2)/final/bert_rx.def --out doc/spare_cells_$(R2_NAME).csv \
+	  --source "the release $(R2_RELEASE) layout"
 
 # The own checks on the layout of release 2.0, with the patched RTL of release 1.1 for the unknown-output
 # check. The PHY lane and clock insertion tables of the new pins are written to doc/.
-R2_CHECKS := build/checks_2_0
-R2_CHECK_SETTINGS := LAYOUT_DIR=$(R2) CHECKS=$(R2_CHECKS) CHECK_RTL=$(ECO_SOURCE)/rtl \
+R2_CHECKS := build/checks_$(R2_NAME)
+R2_CHECK_SETTINGS := LAYOUT_DIR=$(R2) CHECKS=$(R2_CHECKS) CHECK_RTL=$(R2_SOURCE)/rtl \
   CTS_ODB=$(R2_LAYOUT)/6_cts.odb SCAN_CHAINS=$(R2_LAYOUT)/scan_chains_cts.txt \
-  PHY_TABLE=doc/phy_lanes_2_0.rst CLOCK_TABLE=doc/clock_insertion_2_0.rst \
+  PHY_TABLE=doc/phy_lanes_$(R2_NAME).rst CLOCK_TABLE=doc/clock_insertion_$(R2_NAME).rst \
   LAYOUT_SOURCES="$(subst flow/pdn.tcl,flow/pdn_2_0.tcl,$(subst flow/floorplan.tcl,flow/floorplan_2_0.tcl,$(LAYOUT_SOURCES))) \
-  flow/spares.tcl $(ECO_CHANGE)/rtl.patch"
+  flow/spares.tcl $(R2_PATCHES)"
 
-r2-own-checks: r2-eco eco-source
+r2-own-checks: r2-eco $(R2_SOURCE_GOAL)
 	status=0; \
 	python3 scripts/check_floorplan.py --release 2.0 --floorplan $(R2_LAYOUT)/4_scan.def $(R2)/final/bert_rx.def \
 	  || status=1; \
@@ -628,7 +636,7 @@ r2-equivalence-place: r2-place
 	$(R2_EQUIVALENCE_PLACE)
 
 r2-signoff-early: r2-place
-	signoff run signoff/bert_rx_2_0.toml --early $(R2_LAYOUT)/5_place.def -j 4 --out build/signoff/early_2_0
+	signoff run signoff/bert_rx_$(R2_NAME).toml --early $(R2_LAYOUT)/5_place.def -j 4 --out build/signoff/early_$(R2_NAME)
 
 # Release 2.0 floorplan check
 
@@ -696,3 +704,51 @@ r2-check-floorplan-selftest: r2-place
 	! cmp -s $(R2_LAYOUT)/5_place.def $(R2_MUTANTS)/spare_chain.def
 	! $(R2_CHECK_FLOORPLAN) --floorplan $(R2_LAYOUT)/4_scan.def $(R2_MUTANTS)/spare_chain.def
 	@echo "r2-check-floorplan-selftest: the check failed on all thirteen mutants as it should"
+
+# Release 2.0.1: release 2.0 with four mends at its ports, laid out again on the 2.0 outline. The patches
+# apply to a copy of release 1.1's patched sources, and the 2.0 steps above run on the result with the
+# settings below, into a flow folder of its own.
+
+FIX_CHANGE := eco/port_fixes
+FIX_SOURCE := build/fix/src
+FIX_FLOW := build/fix/flow
+FIX_SOURCES := $(patsubst %,$(FIX_SOURCE)/%,$(SOURCES))
+R201_SETTINGS := R2_RELEASE=2.0.1 R2_SOURCE_GOAL=fix-source R2_SOURCE=$(FIX_SOURCE) R2_SYNTH_GOAL=fix-synth \
+  R2_SYNTH=$(FIX_FLOW) R2_PATCHES="$(ECO_CHANGE)/rtl.patch $(FIX_CHANGE)/rtl.patch"
+
+.PHONY: fix-source fix-synth fix-equivalence-synth fix-check-x fix-unit signoff-ci-2-0-1
+
+fix-source: eco-source
+	@mkdir -p build/fix
+	$(STAMP) build/fix/source.stamp --inputs build/eco/source.stamp $(sort $(wildcard tests/unit/*)) \
+	  $(FIX_CHANGE)/rtl.patch $(FIX_CHANGE)/bench.patch \
+	  --outputs $(FIX_SOURCES) $(FIX_SOURCE)/tests/cases/workload/script.txt --log build/fix/source.log \
+	  -- rm -rf $(FIX_SOURCE) "&&" mkdir -p $(FIX_SOURCE)/tests "&&" cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb \
+	  $(ECO_SOURCE)/model $(FIX_SOURCE)/ "&&" cp $(ECO_SOURCE)/tests/gen_cases.py $(FIX_SOURCE)/tests/ \
+	  "&&" cp -r tests/unit $(FIX_SOURCE)/tests/ "&&" cd $(FIX_SOURCE) \
+	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(FIX_CHANGE)/rtl.patch \
+	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(FIX_CHANGE)/bench.patch \
+	  "&&" python3 tests/gen_cases.py
+
+fix-synth: fix-source
+	@mkdir -p $(FIX_FLOW)/synth
+	$(STAMP) $(FIX_FLOW)/synth.stamp --inputs build/fix/source.stamp $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+	  --outputs $(FIX_FLOW)/synth/bert_rx.v --log $(FIX_FLOW)/synth/synth.log -- $(FIX_SYNTH)
+	@cat $(FIX_FLOW)/synth/results.txt
+
+fix-equivalence-synth: fix-synth
+	$(FIX_EQUIVALENCE_SYNTH)
+
+# The unit benches on the patched copy, whose lane decoder and registers change
+fix-unit: fix-source
+	$(MAKE) -C $(FIX_SOURCE) -f $(CURDIR)/tools/tools.mk unit
+
+fix-check-x: fix-source
+	$(MAKE) check-x CHECKS=build/checks_2_0_1 CHECK_RTL=$(FIX_SOURCE)/rtl
+
+signoff-ci-2-0-1: fix-source
+	signoff run signoff/bert_rx_2_0_1.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_2_0_1
+
+# Every release 2.0 step for release 2.0.1, for example r201-gds, r201-own-checks or r201-signoff-early
+r201-%:
+	$(MAKE) r2-$* $(R201_SETTINGS)

@@ -150,7 +150,9 @@ also drops block lock.
 In 128b/130b the block offset moves by 2 bits with every 130-bit block, and by 34 bits
 after a SKP ordered set of 12 or 20 bytes. The gearbox adds this to the bit offset
 every block and skips one raw word each time the offset passes 64, so 65 raw words
-carry 64 lane words of data blocks.
+carry 64 lane words of data blocks. The align stage takes each lane word in the cycle
+after the raw word that holds its last bit, at every offset. A word at offset 0 fills
+one raw word and does not wait for the next one.
 
 The decoder strips SKP and other ordered sets, loads the scrambler from each SKP
 ordered set, descrambles the data words, and marks the first data word after each SKP
@@ -327,9 +329,9 @@ behind the compare. One rx cycle is 1.125 core cycles at 64 GT/s and 2.25 at 32 
    * - capture flop, FIFO write on the next rx edge
      - 1.1
      - 2.25
-   * - wait for the raw word that completes a 128b/130b lane word
-     - 0
-     - 2.25
+   * - wait for the raw word that completes a lane word (none for a word at offset 0)
+     - up to 1.1
+     - up to 2.25
    * - write pointer through the two-flop synchronizer
      - up to 3
      - up to 3
@@ -352,7 +354,7 @@ behind the compare. One rx cycle is 1.125 core cycles at 64 GT/s and 2.25 at 32 
      - 1
      - 1
    * - total
-     - 13.1
+     - 14.2
      - 16.5
 
 Both totals stay within the 17 cycles that the specification allows, plus the lane
