@@ -730,9 +730,10 @@ fix-source: eco-source
 	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(FIX_CHANGE)/bench.patch \
 	  "&&" python3 tests/gen_cases.py
 
+# Synthesis reads only the RTL of the copy, so a change to the bench patch alone leaves the layout as it is.
 fix-synth: fix-source
 	@mkdir -p $(FIX_FLOW)/synth
-	$(STAMP) $(FIX_FLOW)/synth.stamp --inputs build/fix/source.stamp $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+	$(STAMP) $(FIX_FLOW)/synth.stamp --inputs $(FIX_SOURCES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
 	  --outputs $(FIX_FLOW)/synth/bert_rx.v --log $(FIX_FLOW)/synth/synth.log -- $(FIX_SYNTH)
 	@cat $(FIX_FLOW)/synth/results.txt
 
