@@ -301,12 +301,12 @@ floorplan-picture: eco
 
 own-checks: check-floorplan check-slvt check-clocks phy-table clock-table check-x check-scan
 
-# Everything from a clean checkout: the layouts and views of releases 1.0, 1.1 and 2.0, the whole sign-off
-# of each, then the own checks on each layout and the equivalence of each synthesized netlist with its RTL,
-# which closes the proof from the final netlist to the RTL that the sign-off's rtl check leaves partly
-# to random runs. Release 2.0 takes release 1.1's netlist, so its own proof is that of its placed netlist.
-# Every part runs even when one fails, and the target fails if any did.
-signoff: views eco-views r2-views
+# Everything from a clean checkout: the layouts and views of releases 1.0, 1.1, 2.0 and 2.0.1, the whole
+# sign-off of each, then the own checks on each layout and the equivalence of each synthesized netlist with
+# its RTL, which closes the proof from the final netlist to the RTL that the sign-off's rtl check leaves
+# partly to random runs. Release 2.0 takes release 1.1's netlist, so its own proof is that of its placed
+# netlist. Every part runs even when one fails, and the target fails if any did.
+signoff: views eco-views r2-views r201-views
 	status=0; \
 	signoff run signoff/bert_rx.toml -j 8 --record --out build/signoff/bert_rx || status=1; \
 	$(MAKE) -k own-checks equivalence-synth || status=1; \
@@ -314,6 +314,8 @@ signoff: views eco-views r2-views
 	$(MAKE) -k eco-own-checks eco-equivalence-synth || status=1; \
 	signoff run signoff/bert_rx_2_0.toml -j 8 --record --out build/signoff/bert_rx_2_0 || status=1; \
 	$(MAKE) -k r2-own-checks r2-equivalence-place r2-spare-list || status=1; \
+	signoff run signoff/bert_rx_2_0_1.toml -j 8 --record --out build/signoff/bert_rx_2_0_1 || status=1; \
+	$(MAKE) -k r201-own-checks r201-equivalence-place r201-spare-list fix-equivalence-synth fix-unit || status=1; \
 	exit $$status
 
 # Release 1.1: errored lanes in the error-log record, an ECO on release 1.0's routed database. The frozen

@@ -233,7 +233,8 @@ low 32 bits at the offset and bits [47:32] at offset + 4. COMMAND.CLEAR_COUNTERS
 the counters and the histograms (not the snapshots), and so does a core reset, which
 also zeroes the snapshots. A flit in progress at the clear is counted whole after it,
 and the sequence number restarts at 0. A burst run still open at the clear is counted
-after it. Written together, SNAPSHOT takes the counts before the clear.
+after it. Written together, SNAPSHOT takes the counts before the clear, and every flit is in
+exactly one of the snapshot and the counters after the clear.
 
 .. list-table::
    :header-rows: 1

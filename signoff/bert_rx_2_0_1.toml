@@ -72,6 +72,12 @@ patch = "tests/faults/fix_window_unwaited.patch"
 fails = "bench"
 needs = ["build/fix/src/tests/cases/errors/lane*.hex"]
 
+[[fault]]
+name = "snapshot_early"
+patch = "tests/faults/fix_snapshot_early.patch"
+fails = "bench"
+needs = ["build/fix/src/tests/cases/errors/lane*.hex"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bert_rx_func.sdc"]

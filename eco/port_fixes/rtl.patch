@@ -429,7 +429,7 @@ index ad081dd..80c79e9 100644
    // After a reset we wait for the request to fall, because a request still high
    // from before the reset has already been given up by the register side.
 diff --git a/rtl/flit_checker.sv b/rtl/flit_checker.sv
-index 2ef5083..bf6b5e2 100644
+index 2ef5083..d6e61b2 100644
 --- a/rtl/flit_checker.sv
 +++ b/rtl/flit_checker.sv
 @@ -19,6 +19,7 @@ module flit_checker
@@ -448,7 +448,7 @@ index 2ef5083..bf6b5e2 100644
    output logic                       sw_error,
    input  logic [8:0]                 stat_addr,
    output logic [31:0]                stat_rdata,
-@@ -65,15 +67,16 @@ module flit_checker
+@@ -65,24 +67,28 @@ module flit_checker
    localparam int LANE_BIT_ERRORS = 7;
  
    // command edges
@@ -457,18 +457,31 @@ index 2ef5083..bf6b5e2 100644
 -  // to every counter and bin.
 +  // The register side holds each command line until command_seen shows it taken, and
 +  // drops it afterwards, so we act on its first core cycle only. The clear is registered
-+  // once more, because it fans out to every counter and bin.
++  // once more, because it fans out to every counter and bin. The snapshot is registered
++  // with it, so that a snapshot and a clear written together meet at one edge and every
++  // flit lands in exactly one of the snapshot and the cleared counters.
    logic snapshot_seen;
    logic clear_seen;
    logic snapshot_now;
    logic clear_now;
  
-   assign snapshot_now = snapshot_pulse && !snapshot_seen;
+-  assign snapshot_now = snapshot_pulse && !snapshot_seen;
 +  assign command_seen = snapshot_seen || clear_seen;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -315,6 +318,7 @@ module flit_checker
+       snapshot_seen <= 1'b0;
+       clear_seen <= 1'b0;
++      snapshot_now <= 1'b0;
+       clear_now <= 1'b0;
+     end else begin
+       snapshot_seen <= snapshot_pulse;
+       clear_seen <= clear_pulse;
++      snapshot_now <= snapshot_pulse && !snapshot_seen;
+       clear_now <= clear_pulse && !clear_seen;
+     end
+   end
+@@ -315,6 +321,7 @@ module flit_checker
    logic [1:0] sw_macro_q;
  
    assign sw_access = sw_state == SW_IDLE && sw_req && !checker_read;
