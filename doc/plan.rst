@@ -751,3 +751,37 @@ of its strip, the tree builder hangs it on its nearest leaf, and only D is tied.
 fixed in place but not kept, because a kept flop stops the tree builder. The core_clk
 chains then hold 636 or 637 flops each. doc/spare_cells_2_0.csv lists every spare with
 its cell and place.
+
+Release 2.0.1: four mends at the ports
+--------------------------------------
+
+Release 2.0.1 is release 2.0 with four faults at its ports mended, and laid out again on
+the 2.0 outline. The mends are a patch to release 1.1's patched sources
+(eco/port_fixes), which the build applies to a copy, and the layout runs release 2.0's
+scripts unchanged on the synthesized copy, into a flow folder of its own. Releases 1.0,
+1.1 and 2.0 keep their sources and layouts, and are still built and signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Mend
+   * - the reference staging register is 0 after a cfg reset
+     - both halves load 0 through their clock gates during the cfg reset
+   * - trigger latency at most 17 core cycles
+     - offsets count from bit 1 of the raw word, so a lane word at offset 0 lies in the
+       align stage's window one raw word earlier (see "Block lock" and "Trigger latency")
+   * - each COMMAND action happens once, and a pause of core_clk loses nothing
+     - the cfg side holds each COMMAND line until the core unit returns it as seen, and
+       answers the write then; a window access or COMMAND waits until the unit has seen
+       the previous one end; the snapshot waits one cycle for the clear's edge
+   * - EVENTS is 0 after cfg_rst_n, and a bit is set only by its event
+     - the register side masks every field that it takes from the core domain with
+       CORE_READY
+
+The change adds 212 cells to synthesis (51,178 against release 2.0's 50,966 in the
+synthesis script's count) and keeps the 60% starting utilization within its half point
+(60.12%). The 2.0 floorplan, grid, spare cells and flow settings hold it with no
+overflow at global routing. The change has its own sign-off configuration,
+signoff/bert_rx_2_0_1.toml, with the same locked limits, the 2.0 die-area goal and a
+planted fault for each mend and for the errored-lanes logic.
