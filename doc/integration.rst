@@ -455,3 +455,41 @@ place, written from the final layout by scripts/spare_cells.py.
   ``scan_en``, and only its D is tied. A change that uses it connects D to the new logic
   and may load its QN, which also drives the next flop's scan input. The chain order
   stays, and the scan flush is run again on the changed netlist.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with four mends at its ports (plan, section "Release 2.0.1:
+four mends at the ports"), laid out again with the 2.0 scripts. The outline, every pin
+and its layer, the M9 straps, the keep-outs and the scan ports are those of release 2.0,
+and the LEF abstract is the same file as release 2.0's. ``make r201-views`` builds its
+views into build/flow_2_0_1/views. A chip that has integrated release 2.0 takes release
+2.0.1 by swapping the GDS, netlist, SPEF and timing models. The figures below come from
+the whole sign-off of the 2.0.1 layout and the own checks on it (runs/015).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0.1
+   * - PHY lane capture timing
+     - doc/phy_lanes_2_0_1.rst, every lane within budget at SS and FF
+   * - clock insertion
+     - doc/clock_insertion_2_0_1.rst; core_clk and cfg_clk at SS 285.0 ps, skew 49.8 ps
+   * - block's drop, VDD and VSS
+     - 7.22 mV (1.15%) at the lane 2 FIFO, 6.48 mV (1.03%) at the lane 1 FIFO
+   * - power of one slice at the workload, SS
+     - 139.3 mW, as release 2.0
+   * - scan
+     - 21 chains of 10,890 flops; the core_clk chains hold 636 or 637 flops, the 50
+       spare flops among them
+   * - spare cells
+     - 500 cells in 50 groups, listed in doc/spare_cells_2_0_1.csv; their places differ
+       from release 2.0's, because placement ran again
+
+Software sees three changes, all in the interface specification. A COMMAND write with an
+action bit is answered only once the core domain has taken the action, so it waits
+while core_clk is paused, and it is answered with SLVERR while the core domain is in
+reset. A memory window access waits until the unit behind it has seen the previous one
+end. While STATUS.CORE_READY is 0, the core-domain fields of STATUS, LOG_COUNT,
+CAPTURE_STOP, the counters and the histograms read 0.

@@ -1,6 +1,51 @@
 bert_rx releases
 ================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 mends four faults of release 2.0 at its ports, and
+changes nothing else at the ports or in the register map:
+
+- the reference staging register is 0 after a cfg reset;
+- a lane word at gearbox offset 0 no longer waits for the next raw word, so the trigger
+  latency stays within 17 core cycles at every offset and lane clock phase (15.49 worst
+  in the bench, where release 2.0 gave 17.74);
+- COMMAND actions and memory window accesses wait for the core domain to take them, so
+  a core_clk pause loses none and hangs none, a COMMAND write is answered with SLVERR
+  while the core domain is in reset, and SNAPSHOT with CLEAR_COUNTERS counts every flit
+  once;
+- the register side ignores core-domain state until that domain has been reset, so
+  EVENTS, irq and the core-domain fields hold no power-up values.
+
+The mends are a patch to release 1.1's patched sources in eco/port_fixes, with a bench
+patch that adds a test for each to a copy of the locked bench. The block was laid out
+again with release 2.0's scripts on the 2.0 outline, pins and grid. It has its own
+sign-off configuration, signoff/bert_rx_2_0_1.toml, with the same locked limits, the 2.0
+die-area goal and a planted fault for each mend. Its whole sign-off printed SIGNOFF PASS
+(run 030), and every own check passed on its layout (runs/015).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make r201-views`` builds the same set of views as release 2.0's into
+build/flow_2_0_1/views. The LEF abstract is the same file as release 2.0's. The
+integration notes (section "Release 2.0.1") give what moved, and the 2.0.1 tables of
+PHY lane capture timing and clock insertion give the figures of the new layout.
+doc/spare_cells_2_0_1.csv lists the 500 spare cells, whose places differ from release
+2.0's.
+
+Estimated or unchecked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.0, 1.1 and 2.0 below holds for release 2.0.1 too,
+except the 2.0 DRC coverage, and further:
+
+- DRC has checked 222 of the die's 345 windows so far, with the default draw and five
+  seeds (run 031), and found no violation. The other windows are not yet checked.
+- The core domain samples the CTRL bits as levels, so a bit that is changed and changed
+  back within one core_clk pause is not seen. The specification states this.
+
 Release 2.0
 -----------
 

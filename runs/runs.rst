@@ -282,3 +282,39 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0 in all 345 windows
      - 18,721
      - 50,951 / 57,758
+   * - :doc:`028 <015-release-2.0.1>`, bench with a test for each 2.0.1 mend, on release 2.0's sources and on the mended ones
+     - bench: 4 of 12 runs fail on 2.0 (latency 17.74), 12 of 12 pass on 2.0.1
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - not counted
+   * - :doc:`029 <015-release-2.0.1>`, first 2.0.1 sources on the 2.0 outline, layout and whole sign-off
+     - routed and signed off; SIGNOFF FAIL on one planted fault with no test yet
+     - 59.0
+     - 0.0
+     - 28.2 / 7.4
+     - no edge short of tracks
+     - 0
+     - 18,776
+     - 51,078 / not counted
+   * - :doc:`030 <015-release-2.0.1>`, final 2.0.1 sources, layout and whole sign-off with ``--record``
+     - SIGNOFF PASS, own checks pass
+     - 58.2 (sign-off)
+     - 0.0
+     - 26.7 / 6.2 (sign-off)
+     - no edge short of tracks; 5 edges one track over the derated capacity
+     - 0
+     - 18,749
+     - 51,163 / 57,752
+   * - :doc:`031 <015-release-2.0.1>`, drc check on the 2.0.1 layout with seeds from a greedy cover of probe draws
+     - 5 drc runs so far, all passed; 222 of 345 windows checked with the default draw
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in 222 windows
+     - 18,749
+     - 51,163 / 57,752

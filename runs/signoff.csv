@@ -44,3 +44,18 @@ bert_rx_2_0,setup_slack_ns,0.054204
 bert_rx_2_0,synth_cells,50951
 bert_rx_2_0,timed_endpoints,57052
 bert_rx_2_0,wire_length_um,446173
+bert_rx_2_0_1,bench_cycles_per_flit,8
+bert_rx_2_0_1,bench_trigger_latency_cycles,13.02
+bert_rx_2_0_1,cell_area_um2,8683.63
+bert_rx_2_0_1,core_area_um2,30150
+bert_rx_2_0_1,die_area_um2,31712.5
+bert_rx_2_0_1,excepted_endpoints,82784
+bert_rx_2_0_1,exceptions,9
+bert_rx_2_0_1,hold_slack_ns,0.006164
+bert_rx_2_0_1,max_delays_ns,13.6657
+bert_rx_2_0_1,period_ns,0.8887
+bert_rx_2_0_1,power_mw,139.348
+bert_rx_2_0_1,setup_slack_ns,0.058218
+bert_rx_2_0_1,synth_cells,51163
+bert_rx_2_0_1,timed_endpoints,57082
+bert_rx_2_0_1,wire_length_um,445192
