@@ -4,7 +4,7 @@ bert_rx releases
 Release 2.0.1
 -------------
 
-Release 2.0.1 mends four faults of release 2.0 at its ports, and
+Release 2.0.1 is commit 14f3997. It mends four faults of release 2.0 at its ports, and
 changes nothing else at the ports or in the register map:
 
 - the reference staging register is 0 after a cfg reset;
@@ -22,8 +22,9 @@ The mends are a patch to release 1.1's patched sources in eco/port_fixes, with a
 patch that adds a test for each to a copy of the locked bench. The block was laid out
 again with release 2.0's scripts on the 2.0 outline, pins and grid. It has its own
 sign-off configuration, signoff/bert_rx_2_0_1.toml, with the same locked limits, the 2.0
-die-area goal and a planted fault for each mend. Its whole sign-off printed SIGNOFF PASS
-(run 030), and every own check passed on its layout (runs/015).
+die-area goal and a planted fault for each mend. From a clean checkout of commit
+14f3997, ``make signoff`` printed SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.0.1 with
+every own check passing on the four layouts (run 032, runs/015).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -41,8 +42,8 @@ Estimated or unchecked
 Everything listed for releases 1.0, 1.1 and 2.0 below holds for release 2.0.1 too,
 except the 2.0 DRC coverage, and further:
 
-- DRC has checked 222 of the die's 345 windows so far, with the default draw and five
-  seeds (run 031), and found no violation. The other windows are not yet checked.
+- DRC has checked 315 of the die's 345 windows so far, with the default draw and 25
+  seeds (run 031), and found no violation. The other 30 windows are not yet checked.
 - The core domain samples the CTRL bits as levels, so a bit that is changed and changed
   back within one core_clk pause is not seen. The specification states this.
 

@@ -194,11 +194,55 @@ cover of the probes, three threads each, one or two at a time:
 
    signoff run signoff/bert_rx_2_0_1.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_1_seedN
 
-Every full run passed its three items with no violation. With run 030's default draw,
-the seeds 107, 4, 225, 15 and 98 had checked 222 of the 345 windows when this record was
-written:
+All 25 full runs passed their three items, with drc_violations 0, in 626 to 817 s each,
+and their stock markers, in the 13 to 16 rules that stock blocks break too and that the
+check does not judge, ranged from 39,933 to 44,254. The seeds were 107, 4, 225, 15, 98,
+408, 2, 32, 56, 118, 109, 619, 254, 272, 547, 100, 246, 368, 297, 636, 693, 6, 31, 352
+and 425. With run 030's default draw they checked 315 of the 345 windows:
 
 .. code-block:: text
 
    python3 scripts/drc_windows.py build/signoff/bert_rx_2_0_1/drc build/signoff/drc_2_0_1_seed*/drc --def build/flow_2_0_1/final/bert_rx.def
-   FAIL drc_windows: 222 of 345 windows checked, 123 never
+   FAIL drc_windows: 315 of 345 windows checked, 30 never
+
+The 30 windows left are open. The probes reach 28 of them with the seeds 433, 76, 414,
+69, 586, 625, 644, 88, 110, 212, 375, 373, 192, 358, 556, 360, 120, 480, 356, 366 and
+448, in that order. Windows (5,0) and (11,3), counted in columns from the west and rows
+from the south, were drawn by none of the 158 seeds probed (the 52 of the 2.0 cover and
+601 to 706).
+
+Run 032: make signoff from a clean clone
+----------------------------------------
+
+``make signoff`` ran at commit 14f3997 in a fresh clone beside the project, with build/
+an empty folder, and took 2 hours 0 minutes with the DRC runs of run 031 beside it. The
+routed DEF and GDS of releases 1.0, 1.1 and 2.0 came out byte for byte those of the
+earlier releases (93308acd..., 39a0c48f..., and d455b372... with 555e03fa...), and
+release 2.0.1's (dfbf7b26... and 1d7c9147...) those that run 030 and every DRC run of
+run 031 read. All four sign-offs printed SIGNOFF PASS, every own check passed on the
+four layouts, the five equivalence proofs passed, and the clone was left without a
+changed file. Release 2.0.1's mutants check, with the bench's last phase, caught 29 of
+30 and 17 of 20, the survivors being mutant 9 and the control mutants 90, 97 and 100 of
+the earlier releases.
+
+.. code-block:: text
+
+   run 032, make signoff at commit 14f3997
+   SIGNOFF PASS bert_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bert_rx_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bert_rx_2_0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS bert_rx_2_0_1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   60 passed, 0 failed
+   PASS slvt: 6.88% of 57752 cells are SLVT, limit 35%
+   PASS clocks: 35 groups in 5 dumps within the limits
+   PASS phy: all 4 lanes within budget at SS and FF
+   XCHECK PASS: 609 checks over 433 core and 217 cfg cycles, no control output unknown
+   PASS scan: 21 chains of 10890 flops are wired as listed and shift their pattern through
+   spare_cells: 50 groups, 500 cells written to doc/spare_cells_2_0_1.csv
+
+Run 033: CI
+-----------
+
+``.ci/run`` in a fresh clone of commit 14f3997 with an empty HOME passed all 25 steps in
+5 minutes 52 seconds, beside the start of run 032. Its release 2.0.1 lane ran the
+mutants and coverage (285 s): 29 of 30 and 17 of 20, lines 97.8% and branches 97.1%.

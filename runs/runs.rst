@@ -310,11 +310,29 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 18,749
      - 51,163 / 57,752
    * - :doc:`031 <015-release-2.0.1>`, drc check on the 2.0.1 layout with seeds from a greedy cover of probe draws
-     - 5 drc runs so far, all passed; 222 of 345 windows checked with the default draw
+     - 25 drc runs, all passed; 315 of 345 windows checked with the default draw
      - not timed
      - not timed
      - not timed
      - not routed again
-     - 0 in 222 windows
+     - 0 in 315 windows
      - 18,749
      - 51,163 / 57,752
+   * - :doc:`032 <015-release-2.0.1>`, make signoff from a clean clone of commit 14f3997
+     - SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.0.1, own checks pass
+     - 58.2 (2.0.1, sign-off)
+     - 0.0
+     - 26.7 / 6.2 (2.0.1, sign-off)
+     - as runs 030 and 022
+     - 0
+     - 18,749 (2.0.1)
+     - 51,163 / 57,752 (2.0.1)
+   * - :doc:`033 <015-release-2.0.1>`, CI in a fresh clone of commit 14f3997, three lanes side by side
+     - 25 of 25 steps passed in 5 min 52 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - not counted

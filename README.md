@@ -14,7 +14,7 @@ The picture is the routed layout of release 2.0.1, drawn by flow/picture.tcl at 
 pixel without the supply straps (`make r201-layout-picture`). Releases 1.0 and 1.1 have
 the larger outline of doc/bert_rx_layout.png.
 
-**Release 2.0.1 is current, from this commit on, and signed off in a first whole run.** It is release 2.0 with four
+**Release 2.0.1 is current: commit `14f3997`, signed off.** It is release 2.0 with four
 mends at its ports, laid out again on the 2.0 outline from the patched sources
 (eco/port_fixes): the reference staging register is 0 after a cfg reset, every lane word
 is handed on in the cycle after the raw word that completes it (a word at gearbox offset 0
@@ -23,13 +23,13 @@ COMMAND actions and memory window accesses wait for the core domain to take them
 that a core_clk pause loses none and hangs none, a SNAPSHOT written with CLEAR_COUNTERS
 meets the clear at one edge, and the register side ignores core-domain state until that
 domain has been reset. The bench has a test for each mend that fails on release 2.0, and
-the sign-off plants each mend's removal as a fault. Its whole sign-off printed SIGNOFF PASS on this layout with the bench of commit `a045541` (run 030), and every own check passed on it. The bench's last phase, added after that run, catches a mutant that run 030 left. `make signoff` from a clean checkout and CI at this commit are the next runs. doc/release.rst says what each
+the sign-off plants each mend's removal as a fault. From a clean checkout of that commit, `make signoff` rebuilt releases 1.0, 1.1 and 2.0 byte for byte and built release 2.0.1, printed SIGNOFF PASS for all four and passed every own check on the four layouts (run 032), and CI passed its 25 steps in 5 minutes 52 seconds (run 033). The commits after it add only these records, this README and the documents' text. The layout scripts of release 1.1's ECO (eco/errored_lanes) are not used by the 2.0.1 layout, which takes only that folder's RTL and bench patches; they stay in the build, since `make signoff` rebuilds release 1.1 at every commit, 14f3997 included, and CI does not run them. doc/release.rst says what each
 release holds and what is estimated or unchecked.
 
 ## Release 2.0.1: targets and results
 
-Figures from runs 028 to 031 on the layout that this commit builds (runs/015 has the
-records).
+Figures from runs 028 to 033 on the layout that commit `14f3997` builds (runs/015 has
+the records).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,8 +48,8 @@ records).
 | Spare cells | about 1% of the cells, one group per 400 um2, scan flops on the chains | 500 cells in 50 groups; 50 spare flops in the core_clk chains of 636 or 637 | floorplan check, scan flush, doc/spare_cells_2_0_1.csv |
 | Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,890 flops, all flushed | floorplan check, scripts/check_scan.py |
 | Coverage of lines and branches | at least 90% | 97.8%, 97.1% | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (run 030); the survivor of run 030 in the decoder's SKP pair logic fails the bench phase added after it, on a copy of the RTL with that mutant | sign-off `mutants` |
-| DRC | no violation in any window | none; 222 of the 345 windows checked so far (default draw and five seeds, run 031) | sign-off `drc` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (run 032; run 030's bench left a decoder mutant that its last phase catches) | sign-off `mutants` |
+| DRC | no violation in any window | none; 315 of the 345 windows checked so far (default draw and 25 seeds, run 031) | sign-off `drc` |
 
 ## Release 2.0: targets and results
 
@@ -158,7 +158,7 @@ windows of the 1.1 layout had been checked at least once, with no violation (run
 and runs 025 and 027 the same for all 345 windows of the 2.0 layout (runs/013 and
 runs/014).
 
-Open: DRC of the release 2.0.1 layout has checked 222 of its 345 windows so far (run 031), with no violation. Release 1.0's layout was checked by DRC on the 84 windows of its
+Open: DRC of the release 2.0.1 layout has checked 315 of its 345 windows so far (run 031), with no violation; runs/015 lists the seeds that reach 28 of the other 30, and two windows have not yet been drawn by any probed seed. The release bars of 2.0.1 (`signoff run signoff/bert_rx_2_0_1.toml --release`) have not been run; its whole sign-off has (runs 030 and 032). Release 1.0's layout was checked by DRC on the 84 windows of its
 default draw alone, as its release note says. The drc check does not judge the markers
 of the 13 to 16 rules that stock blocks of the kit break too, and takes the SRAM macros
 as black boxes. Known weaknesses: the SRAM views are typical only; the equivalence
