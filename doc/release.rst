@@ -42,8 +42,8 @@ Estimated or unchecked
 Everything listed for releases 1.0, 1.1 and 2.0 below holds for release 2.0.1 too,
 except the 2.0 DRC coverage, and further:
 
-- DRC has checked 315 of the die's 345 windows so far, with the default draw and 25
-  seeds (run 031), and found no violation. The other 30 windows are not yet checked.
+- DRC has checked 325 of the die's 345 windows so far, with the default draw and 30
+  seeds (run 031), and found no violation. The other 20 windows are not yet checked.
 - The core domain samples the CTRL bits as levels, so a bit that is changed and changed
   back within one core_clk pause is not seen. The specification states this.
 

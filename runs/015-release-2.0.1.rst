@@ -194,20 +194,20 @@ cover of the probes, three threads each, one or two at a time:
 
    signoff run signoff/bert_rx_2_0_1.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_1_seedN
 
-All 25 full runs passed their three items, with drc_violations 0, in 626 to 817 s each,
+All 30 full runs passed their three items, with drc_violations 0, in 590 to 817 s each,
 and their stock markers, in the 13 to 16 rules that stock blocks break too and that the
-check does not judge, ranged from 39,933 to 44,254. The seeds were 107, 4, 225, 15, 98,
-408, 2, 32, 56, 118, 109, 619, 254, 272, 547, 100, 246, 368, 297, 636, 693, 6, 31, 352
-and 425. With run 030's default draw they checked 315 of the 345 windows:
+check does not judge, ranged from 39,531 to 44,254. The seeds were 107, 4, 225, 15, 98,
+408, 2, 32, 56, 118, 109, 619, 254, 272, 547, 100, 246, 368, 297, 636, 693, 6, 31, 352,
+425, 433, 76, 414, 69 and 586. With run 030's default draw they checked 325 of the 345
+windows:
 
 .. code-block:: text
 
    python3 scripts/drc_windows.py build/signoff/bert_rx_2_0_1/drc build/signoff/drc_2_0_1_seed*/drc --def build/flow_2_0_1/final/bert_rx.def
-   FAIL drc_windows: 315 of 345 windows checked, 30 never
+   FAIL drc_windows: 325 of 345 windows checked, 20 never
 
-The 30 windows left are open. The probes reach 28 of them with the seeds 433, 76, 414,
-69, 586, 625, 644, 88, 110, 212, 375, 373, 192, 358, 556, 360, 120, 480, 356, 366 and
-448, in that order. Windows (5,0) and (11,3), counted in columns from the west and rows
+The 20 windows left are open. The probes reach 18 of them with the seeds 625, 644, 88,
+110, 212, 375, 373, 192, 358, 556, 360, 120, 480, 356, 366 and 448. Windows (5,0) and (11,3), counted in columns from the west and rows
 from the south, were drawn by none of the 158 seeds probed (the 52 of the 2.0 cover and
 601 to 706).
 

@@ -310,12 +310,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 18,749
      - 51,163 / 57,752
    * - :doc:`031 <015-release-2.0.1>`, drc check on the 2.0.1 layout with seeds from a greedy cover of probe draws
-     - 25 drc runs, all passed; 315 of 345 windows checked with the default draw
+     - 30 drc runs, all passed; 325 of 345 windows checked with the default draw
      - not timed
      - not timed
      - not timed
      - not routed again
-     - 0 in 315 windows
+     - 0 in 325 windows
      - 18,749
      - 51,163 / 57,752
    * - :doc:`032 <015-release-2.0.1>`, make signoff from a clean clone of commit 14f3997

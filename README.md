@@ -49,7 +49,7 @@ the records).
 | Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,890 flops, all flushed | floorplan check, scripts/check_scan.py |
 | Coverage of lines and branches | at least 90% | 97.8%, 97.1% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (run 032; run 030's bench left a decoder mutant that its last phase catches) | sign-off `mutants` |
-| DRC | no violation in any window | none; 315 of the 345 windows checked so far (default draw and 25 seeds, run 031) | sign-off `drc` |
+| DRC | no violation in any window | none; 325 of the 345 windows checked so far (default draw and 30 seeds, run 031) | sign-off `drc` |
 
 ## Release 2.0: targets and results
 
@@ -158,7 +158,7 @@ windows of the 1.1 layout had been checked at least once, with no violation (run
 and runs 025 and 027 the same for all 345 windows of the 2.0 layout (runs/013 and
 runs/014).
 
-Open: DRC of the release 2.0.1 layout has checked 315 of its 345 windows so far (run 031), with no violation; runs/015 lists the seeds that reach 28 of the other 30, and two windows have not yet been drawn by any probed seed. The release bars of 2.0.1 (`signoff run signoff/bert_rx_2_0_1.toml --release`) have not been run; its whole sign-off has (runs 030 and 032). Release 1.0's layout was checked by DRC on the 84 windows of its
+Open: DRC of the release 2.0.1 layout has checked 325 of its 345 windows so far (run 031), with no violation; runs/015 lists the seeds that reach 18 of the other 20, and two windows have not yet been drawn by any probed seed. The release bars of 2.0.1 (`signoff run signoff/bert_rx_2_0_1.toml --release`) have not been run; its whole sign-off has (runs 030 and 032). Release 1.0's layout was checked by DRC on the 84 windows of its
 default draw alone, as its release note says. The drc check does not judge the markers
 of the 13 to 16 rules that stock blocks of the kit break too, and takes the SRAM macros
 as black boxes. Known weaknesses: the SRAM views are typical only; the equivalence
