@@ -21,6 +21,7 @@ SYNTH = $(GATESYN) tools/synth.tcl flat $(FLOW)/synth $(SIGNOFF_SDC) $(SOURCES)
 SYNTH_UNITS = $(GATESYN) tools/synth.tcl units $(FLOW)/synth $(SIGNOFF_SDC) $(SOURCES)
 ECO_SYNTH = $(GATESYN) tools/synth.tcl flat $(ECO_FLOW)/synth $(SIGNOFF_SDC) $(ECO_SOURCES)
 FIX_SYNTH = $(GATESYN) tools/synth.tcl flat $(FIX_FLOW)/synth $(SIGNOFF_SDC) $(FIX_SOURCES)
+PAUSE_SYNTH = $(GATESYN) tools/synth.tcl flat $(PAUSE_FLOW)/synth $(SIGNOFF_SDC) $(PAUSE_SOURCES)
 LAYOUT = $(LAYPNR) -threads $(TOOL_THREADS) -exit -no_splash
 LAYOUT_PLACE = $(LAYPNR) -threads $(PLACE_THREADS) -exit -no_splash
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
@@ -40,6 +41,7 @@ endef
 EQUIVALENCE_SYNTH = $(call EQUIVALENCE_SYNTH_OF,$(FLOW),$(SOURCES))
 ECO_EQUIVALENCE_SYNTH = $(call EQUIVALENCE_SYNTH_OF,$(ECO_FLOW),$(ECO_SOURCES))
 FIX_EQUIVALENCE_SYNTH = $(call EQUIVALENCE_SYNTH_OF,$(FIX_FLOW),$(FIX_SOURCES))
+PAUSE_EQUIVALENCE_SYNTH = $(call EQUIVALENCE_SYNTH_OF,$(PAUSE_FLOW),$(PAUSE_SOURCES))
 
 # Equivalence of the placed netlist with the RTL. The stitched chains drive scan_out, which the RTL ties
 # low, so that port comes off the reference and off a copy of the netlist. The job holds scan_en at 0.
