@@ -204,7 +204,7 @@ cases-check:
 	diff -r --exclude README.rst tests/cases build/cases
 
 # Release 1.0's mutants and coverage cannot change, since its RTL and bench are frozen, so CI runs those
-# two checks on release 1.1, whose bench holds all of 1.0's.
+# two checks on the current release, whose bench holds all of 1.0's.
 signoff-ci:
 	signoff run signoff/bert_rx.toml --only lock,design,bench -j 4 --out build/signoff/ci
 
@@ -212,7 +212,7 @@ signoff-ci-1-1: eco-source
 	signoff run signoff/bert_rx_1_1.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_1_1
 
 eco-check-x: eco-source
-	$(MAKE) check-x CHECKS=$(ECO_CHECKS) CHECK_RTL=$(ECO_SOURCE)/rtl
+	$(MAKE) check-x CHECKS=build/checks_1_1 CHECK_RTL=$(ECO_SOURCE)/rtl
 
 signoff-early: place
 	signoff run signoff/bert_rx.toml --early $(FLOW)/layout/5_place.def -j 4 --out build/signoff/early
@@ -301,36 +301,28 @@ floorplan-picture: eco
 
 own-checks: check-floorplan check-slvt check-clocks phy-table clock-table check-x check-scan
 
-# Everything from a clean checkout: the layouts and views of releases 1.0, 1.1, 2.0 and 2.0.1, the whole
-# sign-off of each, then the own checks on each layout and the equivalence of each synthesized netlist with
-# its RTL, which closes the proof from the final netlist to the RTL that the sign-off's rtl check leaves
-# partly to random runs. Release 2.0 takes release 1.1's netlist, so its own proof is that of its placed
-# netlist. Every part runs even when one fails, and the target fails if any did.
-signoff: views eco-views r2-views r201-views
+# Everything from a clean checkout for the current release, 2.0.2: its layout and views, its whole sign-off,
+# the own checks on the layout, the equivalence of the synthesized and placed netlists with the patched RTL,
+# which closes the proof from the final netlist to the RTL that the sign-off's rtl check leaves partly to
+# random runs, and the unit benches of the patched copy. Every part runs even when one fails, and the
+# target fails if any did. The earlier releases keep their own sign-off configurations and steps.
+signoff: r202-views
 	status=0; \
-	signoff run signoff/bert_rx.toml -j 8 --record --out build/signoff/bert_rx || status=1; \
-	$(MAKE) -k own-checks equivalence-synth || status=1; \
-	signoff run signoff/bert_rx_1_1.toml -j 8 --record --out build/signoff/bert_rx_1_1 || status=1; \
-	$(MAKE) -k eco-own-checks eco-equivalence-synth || status=1; \
-	signoff run signoff/bert_rx_2_0.toml -j 8 --record --out build/signoff/bert_rx_2_0 || status=1; \
-	$(MAKE) -k r2-own-checks r2-equivalence-place r2-spare-list || status=1; \
-	signoff run signoff/bert_rx_2_0_1.toml -j 8 --record --out build/signoff/bert_rx_2_0_1 || status=1; \
-	$(MAKE) -k r201-own-checks r201-equivalence-place r201-spare-list fix-equivalence-synth fix-unit || status=1; \
+	signoff run signoff/bert_rx_2_0_2.toml -j 8 --record --out build/signoff/bert_rx_2_0_2 || status=1; \
+	$(MAKE) -k r202-own-checks r202-equivalence-place r202-spare-list pause-equivalence-synth pause-unit || status=1; \
 	exit $$status
 
 # Release 1.1: errored lanes in the error-log record, an ECO on release 1.0's routed database. The frozen
-# sources stay as they are; the change patches a copy of them, synthesizes it, copies the new gates into
-# the routed database and routes the touched nets again.
+# sources stay as they are; the change patches a copy of them, which later releases start from, and
+# synthesizes it. Its layout steps on the routed database (the scripts in eco/errored_lanes) are not part
+# of this build, since no current layout uses them.
 
 ECO_CHANGE := eco/errored_lanes
 ECO_SOURCE := build/eco/src
 ECO_FLOW := build/eco/flow
-ECO_STEPS := $(ECO_FLOW)/eco
 ECO_SOURCES := $(patsubst %,$(ECO_SOURCE)/%,$(SOURCES))
-ECO_CHECKS := build/checks_1_1
-ECO_VIEWS := $(ECO_FLOW)/views
 
-.PHONY: eco-source eco-synth eco-equivalence-synth eco-layout eco-gds eco-views eco-own-checks eco-tables
+.PHONY: eco-source eco-synth eco-equivalence-synth
 
 # The patched copy of the RTL, the testbench, the model and the case generator, with the cases the
 # patched generator writes.
@@ -353,92 +345,6 @@ eco-synth: eco-source
 
 eco-equivalence-synth: eco-synth
 	$(ECO_EQUIVALENCE_SYNTH)
-
-# The steps on the routed database, each saved: the new gates placed beside what they read, their repair,
-# the touched nets routed again, and fill, extraction and the final files.
-eco-layout: eco eco-synth
-	@mkdir -p $(ECO_STEPS) $(ECO_FLOW)/final
-	$(STAMP) $(ECO_FLOW)/cone.stamp --inputs $(ECO_FLOW)/synth.stamp $(ECO_CHANGE)/cone.tcl flow/setup.tcl \
-	  --outputs $(ECO_STEPS)/cone.tcl --log $(ECO_STEPS)/0_cone.log \
-	  -- FLOW_INPUT=$(ECO_FLOW)/synth/bert_rx.v FLOW_CONE=$(ECO_STEPS)/cone.tcl $(LAYOUT) $(ECO_CHANGE)/cone.tcl
-	$(STAMP) $(ECO_FLOW)/insert.stamp --inputs $(FLOW)/eco.stamp $(ECO_FLOW)/cone.stamp $(ECO_CHANGE)/insert.tcl \
-	  --outputs $(ECO_STEPS)/1_insert.odb $(ECO_STEPS)/fill.txt $(ECO_STEPS)/removed_ties.txt \
-	  --log $(ECO_STEPS)/1_insert.log \
-	  -- FLOW_INPUT=$(FLOW)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_CONE=$(ECO_STEPS)/cone.tcl \
-	  FLOW_OUTPUT=$(ECO_STEPS)/1_insert FLOW_FILL=$(ECO_STEPS)/fill.txt FLOW_REMOVED=$(ECO_STEPS)/removed_ties.txt \
-	  $(LAYOUT) $(ECO_CHANGE)/insert.tcl
-	$(STAMP) $(ECO_FLOW)/repair.stamp --inputs $(ECO_FLOW)/insert.stamp $(ECO_CHANGE)/repair.tcl \
-	  --outputs $(ECO_STEPS)/2_repair.odb $(ECO_STEPS)/new_cells.txt --log $(ECO_STEPS)/2_repair.log \
-	  -- FLOW_INPUT=$(ECO_STEPS)/1_insert.odb FLOW_CLOCK_TREE=1 FLOW_OUTPUT=$(ECO_STEPS)/2_repair \
-	  FLOW_REPORTS=$(ECO_STEPS)/reports FLOW_NEW_CELLS=$(ECO_STEPS)/new_cells.txt $(LAYOUT) $(ECO_CHANGE)/repair.tcl
-	$(STAMP) $(ECO_FLOW)/route.stamp --inputs $(ECO_FLOW)/repair.stamp $(ECO_CHANGE)/route.tcl \
-	  --outputs $(ECO_STEPS)/3_route.odb $(ECO_STEPS)/rerouted_nets.txt --log $(ECO_STEPS)/3_route.log \
-	  -- FLOW_INPUT=$(ECO_STEPS)/2_repair.odb FLOW_CLOCK_TREE=1 FLOW_OUTPUT=$(ECO_STEPS)/3_route \
-	  FLOW_REPORTS=$(ECO_STEPS)/reports FLOW_NEW_CELLS=$(ECO_STEPS)/new_cells.txt \
-	  FLOW_REROUTED=$(ECO_STEPS)/rerouted_nets.txt $(LAYOUT_PLACE) $(ECO_CHANGE)/route.tcl
-	$(STAMP) $(ECO_FLOW)/finish.stamp --inputs $(ECO_FLOW)/route.stamp $(ECO_CHANGE)/finish.tcl flow/report.tcl \
-	  --outputs $(ECO_FLOW)/final/bert_rx.odb $(ECO_FLOW)/final/bert_rx.def $(ECO_FLOW)/final/bert_rx.v \
-	  $(ECO_FLOW)/final/bert_rx_slow.spef $(ECO_FLOW)/final/bert_rx_fast.spef $(ECO_STEPS)/removed.txt \
-	  --log $(ECO_STEPS)/4_finish.log \
-	  -- FLOW_INPUT=$(ECO_STEPS)/3_route.odb FLOW_CLOCK_TREE=1 FLOW_FINAL=$(ECO_FLOW)/final \
-	  FLOW_REPORTS=$(ECO_STEPS)/reports FLOW_NEW_CELLS=$(ECO_STEPS)/new_cells.txt FLOW_FILL=$(ECO_STEPS)/fill.txt \
-	  FLOW_REMOVED_TIES=$(ECO_STEPS)/removed_ties.txt FLOW_REMOVED=$(ECO_STEPS)/removed.txt \
-	  $(LAYOUT) $(ECO_CHANGE)/finish.tcl
-	@cat $(ECO_STEPS)/reports/11_2_repair.txt $(ECO_STEPS)/reports/11_4_finish.txt
-	python3 $(ECO_CHANGE)/removed_cells.py $(ECO_STEPS)/removed_ties.txt signoff/bert_rx_1_1.toml
-
-eco-gds: eco-layout
-	$(STAMP) $(ECO_FLOW)/gds.stamp --inputs $(ECO_FLOW)/finish.stamp flow/gds.py \
-	  --outputs $(ECO_FLOW)/final/bert_rx.gds --log $(ECO_FLOW)/final/gds.log \
-	  -- klayout -zz -r flow/gds.py -rd def=$(ECO_FLOW)/final/bert_rx.def -rd gds=$(ECO_FLOW)/final/bert_rx.gds
-
-# The hand-off views of release 1.1, made as those of release 1.0 are.
-eco-views: eco-gds
-	@mkdir -p $(ECO_VIEWS)/sdc
-	for file in $(CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(ECO_VIEWS)/sdc/$$(basename $$file); done
-	cp $(ECO_FLOW)/final/bert_rx.gds $(ECO_FLOW)/final/bert_rx.v $(ECO_FLOW)/final/bert_rx_slow.spef \
-	  $(ECO_FLOW)/final/bert_rx_fast.spef $(ECO_VIEWS)/
-	cp $(ECO_FLOW)/final/bert_rx_slow.spef $(ECO_VIEWS)/bert_rx_typical.spef
-	$(foreach corner,$(VIEW_CORNERS),$(STAMP) $(ECO_FLOW)/views_$(corner).stamp \
-	  --inputs $(ECO_FLOW)/finish.stamp flow/views.tcl $(CONSTRAINTS) \
-	  --outputs $(ECO_VIEWS)/bert_rx_$(corner).lib --log $(ECO_VIEWS)/bert_rx_$(corner).log \
-	  -- FLOW_INPUT=$(ECO_FLOW)/final/bert_rx.odb FLOW_CORNERS=$(corner) FLOW_CLOCK_TREE=1 \
-	  FLOW_SDC=$(ECO_VIEWS)/sdc/bert_rx_func.sdc FLOW_SPEF_DIR=$(ECO_VIEWS) \
-	  FLOW_LIBERTY=$(ECO_VIEWS)/bert_rx_$(corner).lib $(LAYOUT) flow/views.tcl &&) true
-	$(foreach mode,$(VIEW_MODES),$(STAMP) $(ECO_FLOW)/views_$(mode).stamp \
-	  --inputs $(ECO_FLOW)/finish.stamp flow/views.tcl $(CONSTRAINTS) \
-	  --outputs $(ECO_VIEWS)/bert_rx_$(mode).sdc --log $(ECO_VIEWS)/bert_rx_$(mode).log \
-	  -- FLOW_INPUT=$(ECO_FLOW)/final/bert_rx.odb FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/bert_rx_$(mode).sdc \
-	  FLOW_SPEF_DIR=$(ECO_VIEWS) FLOW_SDC_OUT=$(ECO_VIEWS)/bert_rx_$(mode).sdc $(LAYOUT) flow/views.tcl &&) true
-	$(STAMP) $(ECO_FLOW)/views_abstract.stamp --inputs $(ECO_FLOW)/finish.stamp flow/views.tcl \
-	  --outputs $(ECO_VIEWS)/bert_rx.lef --log $(ECO_VIEWS)/bert_rx_abstract.log \
-	  -- FLOW_INPUT=$(ECO_FLOW)/final/bert_rx.odb FLOW_LEF=$(ECO_VIEWS)/bert_rx.lef $(LAYOUT) flow/views.tcl
-	python3 scripts/check_abstract.py $(ECO_VIEWS)/bert_rx.lef
-	@ls -l $(ECO_VIEWS)
-
-# The own checks on the layout of release 1.1, with the patched RTL for the unknown-output check. The PHY
-# lane and clock insertion tables go to the check folder and are compared with release 1.0's documents.
-ECO_CHECK_SETTINGS := LAYOUT_DIR=$(ECO_FLOW) CHECKS=$(ECO_CHECKS) CHECK_RTL=$(ECO_SOURCE)/rtl \
-  FLOORPLAN_PLACED=$(ECO_FLOW)/final/bert_rx.def PHY_TABLE=$(ECO_CHECKS)/phy_lanes.rst \
-  CLOCK_TABLE=$(ECO_CHECKS)/clock_insertion.rst LAYOUT_SOURCES="$(LAYOUT_SOURCES) $(ECO_CHANGE)"
-
-eco-own-checks: eco-layout
-	status=0; \
-	$(MAKE) -k own-checks $(ECO_CHECK_SETTINGS) || status=1; \
-	$(MAKE) eco-tables || status=1; \
-	exit $$status
-
-eco-tables:
-	for table in phy_lanes clock_insertion; do \
-	  grep -E '^ +(\* )?- ' doc/$$table.rst > $(ECO_CHECKS)/$${table}_1_0_rows.txt || exit 1; \
-	  grep -E '^ +(\* )?- ' $(ECO_CHECKS)/$$table.rst > $(ECO_CHECKS)/$${table}_1_1_rows.txt || exit 1; \
-	  if cmp -s $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt; then \
-	    echo "$$table: every figure of the 1.1 layout equals doc/$$table.rst"; \
-	  else \
-	    echo "$$table: figures of the 1.1 layout that differ from doc/$$table.rst:"; \
-	    diff $(ECO_CHECKS)/$${table}_1_0_rows.txt $(ECO_CHECKS)/$${table}_1_1_rows.txt || true; \
-	  fi; \
-	done
 
 # Release 2.0: the function of release 1.1 (its patched, synthesized netlist) on a new outline sized at 60%
 # starting utilization, with spare cells. The stage scripts are release 1.0's but for the floorplan, the
@@ -755,3 +661,51 @@ signoff-ci-2-0-1: fix-source
 # Every release 2.0 step for release 2.0.1, for example r201-gds, r201-own-checks or r201-signoff-early
 r201-%:
 	$(MAKE) r2-$* $(R201_SETTINGS)
+
+# Release 2.0.2: release 2.0.1 with two mends for core_clk pauses, laid out again on the 2.0 outline. The
+# patches apply to a copy of release 2.0.1's patched sources, and the 2.0 steps run on the result with the
+# settings below, into a flow folder of its own.
+
+PAUSE_CHANGE := eco/pause_fixes
+PAUSE_SOURCE := build/pause/src
+PAUSE_FLOW := build/pause/flow
+PAUSE_SOURCES := $(patsubst %,$(PAUSE_SOURCE)/%,$(SOURCES))
+R202_SETTINGS := R2_RELEASE=2.0.2 R2_SOURCE_GOAL=pause-source R2_SOURCE=$(PAUSE_SOURCE) R2_SYNTH_GOAL=pause-synth \
+  R2_SYNTH=$(PAUSE_FLOW) R2_PATCHES="$(ECO_CHANGE)/rtl.patch $(FIX_CHANGE)/rtl.patch $(PAUSE_CHANGE)/rtl.patch"
+
+.PHONY: pause-source pause-synth pause-equivalence-synth pause-check-x pause-unit signoff-ci-2-0-2
+
+pause-source: fix-source
+	@mkdir -p build/pause
+	$(STAMP) build/pause/source.stamp --inputs build/fix/source.stamp \
+	  $(PAUSE_CHANGE)/rtl.patch $(PAUSE_CHANGE)/bench.patch \
+	  --outputs $(PAUSE_SOURCES) $(PAUSE_SOURCE)/tests/cases/workload/script.txt --log build/pause/source.log \
+	  -- rm -rf $(PAUSE_SOURCE) "&&" mkdir -p $(PAUSE_SOURCE)/tests "&&" cp -r $(FIX_SOURCE)/rtl $(FIX_SOURCE)/tb \
+	  $(FIX_SOURCE)/model $(PAUSE_SOURCE)/ "&&" cp -r $(FIX_SOURCE)/tests/gen_cases.py $(FIX_SOURCE)/tests/unit \
+	  $(PAUSE_SOURCE)/tests/ "&&" cd $(PAUSE_SOURCE) \
+	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(PAUSE_CHANGE)/rtl.patch \
+	  "&&" patch -p1 --no-backup-if-mismatch -i $(CURDIR)/$(PAUSE_CHANGE)/bench.patch \
+	  "&&" python3 tests/gen_cases.py
+
+# Synthesis reads only the RTL of the copy, so a change to the bench patch alone leaves the layout as it is.
+pause-synth: pause-source
+	@mkdir -p $(PAUSE_FLOW)/synth
+	$(STAMP) $(PAUSE_FLOW)/synth.stamp --inputs $(PAUSE_SOURCES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
+	  --outputs $(PAUSE_FLOW)/synth/bert_rx.v --log $(PAUSE_FLOW)/synth/synth.log -- $(PAUSE_SYNTH)
+	@cat $(PAUSE_FLOW)/synth/results.txt
+
+pause-equivalence-synth: pause-synth
+	$(PAUSE_EQUIVALENCE_SYNTH)
+
+pause-unit: pause-source
+	$(MAKE) -C $(PAUSE_SOURCE) -f $(CURDIR)/tools/tools.mk unit
+
+pause-check-x: pause-source
+	$(MAKE) check-x CHECKS=build/checks_2_0_2 CHECK_RTL=$(PAUSE_SOURCE)/rtl
+
+signoff-ci-2-0-2: pause-source
+	signoff run signoff/bert_rx_2_0_2.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_2_0_2
+
+# Every release 2.0 step for release 2.0.2, for example r202-gds, r202-own-checks or r202-signoff-early
+r202-%:
+	$(MAKE) r2-$* $(R202_SETTINGS)

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Runs the integration checks and closes with a pass and fail count.
 
-The first steps run in order, the patched sources of releases 1.1 and 2.0.1 among them,
-since two lanes read them. The release checks, release 1.0's layout checks and release
-2.0.1's layout checks then run side by side as three lanes, each in its own order, since
+The first steps run in order, the patched sources of releases 1.1, 2.0.1 and 2.0.2 among
+them, since two lanes read them. The release checks, release 1.0's layout checks and release
+2.0.2's layout checks then run side by side as three lanes, each in its own order, since
 none reads what another builds; each lane uses at most four sign-off threads or the flow's
 own. Each step's output goes to build/ci/ and is printed whole when the step ends, so that
 the lanes' lines do not mix.
@@ -26,15 +26,15 @@ PRELUDE = [
     ("unknown-output check fails on a bad copy", ["make", "check-x-selftest"]),
     ("release 1.1 sources and cases", ["make", "eco-source"]),
     ("release 2.0.1 sources and cases", ["make", "fix-source"]),
-    ("release 2.0.1 unit benches", ["make", "fix-unit"]),
+    ("release 2.0.2 sources and cases", ["make", "pause-source"]),
+    ("release 2.0.2 unit benches", ["make", "pause-unit"]),
 ]
 
 LANES = [
     [
         ("sign-off lock, design, bench", ["make", "signoff-ci"]),
-        ("release 1.1: no control output unknown after reset", ["make", "eco-check-x"]),
-        ("release 2.0.1: no control output unknown after reset", ["make", "fix-check-x"]),
-        ("release 2.0.1 sign-off lock, design, bench, mutants, coverage", ["make", "signoff-ci-2-0-1"]),
+        ("release 2.0.2: no control output unknown after reset", ["make", "pause-check-x"]),
+        ("release 2.0.2 sign-off lock, design, bench, mutants, coverage", ["make", "signoff-ci-2-0-2"]),
     ],
     [
         ("flow through placement", ["make", "place"]),
@@ -45,12 +45,12 @@ LANES = [
         ("floorplan check fails on a bad layout", ["make", "check-floorplan-selftest"]),
     ],
     [
-        ("release 2.0.1 flow through placement", ["make", "r201-place"]),
-        ("release 2.0.1 placed-design checks", ["make", "r201-check-place"]),
-        ("release 2.0.1 equivalence of the placed netlist", ["make", "r201-equivalence-place"]),
-        ("release 2.0.1 sign-off early on the placed layout", ["make", "r201-signoff-early"]),
-        ("release 2.0.1 floorplan and scan targets", ["make", "r201-check-floorplan"]),
-        ("release 2.0.1 floorplan check fails on a bad layout", ["make", "r201-check-floorplan-selftest"]),
+        ("release 2.0.2 flow through placement", ["make", "r202-place"]),
+        ("release 2.0.2 placed-design checks", ["make", "r202-check-place"]),
+        ("release 2.0.2 equivalence of the placed netlist", ["make", "r202-equivalence-place"]),
+        ("release 2.0.2 sign-off early on the placed layout", ["make", "r202-signoff-early"]),
+        ("release 2.0.2 floorplan and scan targets", ["make", "r202-check-floorplan"]),
+        ("release 2.0.2 floorplan check fails on a bad layout", ["make", "r202-check-floorplan-selftest"]),
     ],
 ]
 
