@@ -275,3 +275,51 @@ reviewed the same way before its floorplan was drawn.
        the floorplan check has a second rule set for release 2.0 (``--release 2.0``).
      - The floorplan check on the 2.0 layout (60 items) and its self-test, which fails
        on thirteen bad copies of the layout (``make r2-check-floorplan-selftest``).
+
+Review of release 2.0.2
+-----------------------
+
+The first RTL of release 2.0.2 (plan, section "Release 2.0.2: register writes across a
+core_clk pause") was reviewed the same way after its first layout, against the
+specification's text on pauses and resets. Each finding changed the RTL or the text
+before the layout that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 22
+     - COMMAND 0x5 or 0x6 with core_clk stopping one edge after the error log has
+       returned LOG_CLEAR and before the checker returns SNAPSHOT or CLEAR_COUNTERS.
+       The register side took the OR of the returned lines, so BVALID rose inside the
+       pause with the snapshot not yet taken or the counters not yet cleared.
+     - serious
+     - Each returned line (checker, error log, trigger unit) has its own two-stage
+       synchronizer, the write is answered once every line that it raised has come
+       back, and a new request waits until all of them have fallen.
+     - The clock_stop run's phase of COMMAND 0x5, 0x6 and 0x7 with core_clk stopping 0
+       to 15 edges after the handshake, and the faults check's ``command_any_line``
+       (runs/016).
+   * - 23
+     - The first CTRL write after a reset ends its flush handshake as the core domain
+       goes into reset. Its second pass then wrote CTRL as a write made during the
+       reset and answered OKAY, although the core domain never saw the new value.
+     - minor
+     - A write that returns from its flush to a core domain in reset is answered with
+       SLVERR, as "Resets" in the interface document states.
+     - The resets run's sweep of a core reset across the round trips of first and
+       later CTRL writes, and the faults check's ``ctrl_retry_ignored`` (runs/016).
+   * - 24
+     - The interface text said that a capture armed by a CTRL write is running with
+       CAPTURE_DONE at 0 when BVALID rises. A trigger already pending with a short
+       post-trigger count can end that capture before the response.
+     - minor
+     - The text now says only that the capture has started, so a CAPTURE_DONE read
+       after BVALID belongs to that capture.
+     - The clock_stop run's re-arm phases, which read the new capture from entry 0
+       (runs/016).

@@ -70,9 +70,10 @@ Ports
 fills (fewer than 64 words, less the lane skew that the FIFO already holds) loses no
 word, and the lanes' flits are checked as if the clock had run. A longer pause
 overflows the FIFOs, which then recover as described under "Resets". Register writes
-made during a pause take effect when the clock restarts. The core domain samples the
-CTRL bits as levels, so a bit that is changed and changed back within one pause is not
-seen (CAPTURE_ARM written 0 and then 1 does not arm the capture again).
+made during a pause take effect when the clock restarts. CTRL writes, COMMAND actions
+and memory window accesses made during a pause are answered only after the clock
+restarts (see "AXI4-Lite"), so the core domain sees every value written to CTRL, in the
+order written, whether or not the clock pauses.
 
 Registers
 ---------
@@ -415,15 +416,21 @@ slave is idle and a write (both AWVALID and WVALID) and a read (ARVALID) are pen
 the same cycle, the write is performed first and the read then returns the value after
 the write. Responses are OKAY (0), SLVERR (2) and DECERR (3).
 
-Register accesses complete in a few ``cfg_clk`` cycles, except a COMMAND write that sets
-an action bit with WSTRB[0] set. That write is passed to ``core_clk`` and answered once
-the core domain has taken every action that it sets, so the snapshot has been taken, the
-counters cleared and LOG_COUNT set to 0 when BVALID rises. A COMMAND write that sets no
-action bit, or has WSTRB[0] at 0, is answered OKAY at once and does nothing. Memory
-window accesses are passed to ``core_clk`` and wait for the SRAM.
+Register accesses complete in a few ``cfg_clk`` cycles, except CTRL writes and a COMMAND
+write that sets an action bit with WSTRB[0] set. A CTRL write is passed to ``core_clk``
+and answered once the core domain has seen the new value. A capture that the write arms
+has therefore started when BVALID rises, so a CAPTURE_DONE read after it belongs to that
+capture, and CHECK_EN written 0 and then 1 always restarts the reference search. The
+first CTRL write after a cfg or core reset first lets the core domain see the value that
+CTRL holds, which takes a few more cycles. A COMMAND write with an action bit is passed
+to ``core_clk`` and answered once the core domain has taken every action that it sets,
+so the snapshot has been taken, the counters cleared and LOG_COUNT set to 0 when BVALID
+rises. A COMMAND write that sets no action bit, or has WSTRB[0] at 0, is answered OKAY
+at once and does nothing. Memory window accesses are passed to ``core_clk`` and wait for
+the SRAM.
 
-A memory window access or a COMMAND action starts only once the core unit behind it has
-seen the end of the previous one, so an access or COMMAND write made while ``core_clk``
+A memory window access, a CTRL write or a COMMAND action starts only once the core unit
+behind it has seen the end of the previous one, so each of them made while ``core_clk``
 is paused is answered after the clock restarts. The checker's own accesses win every
 collision on an SRAM: a log read waits while a record is written, and a reference read
 cannot meet the checker because it needs CHECK_EN at 0.
@@ -438,29 +445,35 @@ cycles of the domain's clock, and a core reset at least 8 ns.
 
 ``cfg_rst_n`` sets the cfg registers to their reset values. CHECK_EN therefore falls,
 and the checker stops counting. While the cfg domain is in reset, AWREADY, WREADY,
-ARREADY, BVALID and RVALID are held low, and a transfer in progress is dropped without
-a response. A COMMAND write that is waiting for the core domain is dropped in the same
-way, and its action may or may not take place. The core domain, its counters and the log
-keep their state.
+ARREADY, BVALID and RVALID are held low, and a transfer in progress is dropped without a
+response. A CTRL or COMMAND write that is waiting for the core domain is dropped in the
+same way, CTRL takes its reset value, and a COMMAND action may or may not take place.
+The core domain, its counters and the log keep their state.
 
 ``core_rst_n`` clears the datapath, the locks, the counters, their snapshots, the
 histograms, LOG_COUNT and the capture state, and STATUS.CORE_READY is 0 until the reset
 has ended. While CORE_READY is 0, the other STATUS fields, LOG_COUNT, CAPTURE_STOP, the
 counters and the histograms read 0, and the core domain sets no EVENTS bit, whether or
 not ``core_clk`` runs. An event in the first core cycle after the reset ends is kept.
-Each lane FIFO's read pointer follows the lane's synchronized write pointer, so the FIFOs
-are empty when the reset ends, whether or not the lane clocks run. Register accesses go
-on as usual. A memory window access or a COMMAND write with an action bit that arrives
-while the core domain is in reset, or that is waiting for the core domain when its reset
-is asserted, is answered with SLVERR (reads return 0), and so is every access to the
-memory windows while the core domain is in reset, log words 1 to 9 included. A COMMAND
-write answered with SLVERR may or may not have taken its action, and the reset leaves
-the counters, their snapshots and LOG_COUNT at 0 in either case. A late answer from the
-core domain to such an access is ignored. An access answered with SLVERR leaves the
-staging register unchanged. STATUS.CORE_READY, memory access and COMMAND actions return
-a few cycles after the core reset is released: a memory access or COMMAND write accepted
-within 2 ``cfg_clk`` cycles of the release is answered with SLVERR, and one accepted 8
-or more cycles after it is served.
+Each lane FIFO's read pointer follows the lane's synchronized write pointer, so the
+FIFOs are empty when the reset ends, whether or not the lane clocks run. Register
+accesses go on as usual, and a CTRL write is performed and answered at once, except a
+write that sets CAPTURE_ARM while the bit is 0: the reset hides that edge from the
+capture, so the write is answered with SLVERR and changes nothing. A CTRL write whose
+new value the core domain has not yet seen when its reset is asserted is answered with
+SLVERR, and CTRL may hold the old or the new value. A memory window access or a COMMAND
+write with an action bit that arrives while the core domain is in reset, or that is
+waiting for the core domain when its reset is asserted, is answered with SLVERR (reads
+return 0), and so is every access to the memory windows while the core domain is in
+reset, log words 1 to 9 included. A COMMAND write answered with SLVERR may or may not
+have taken its action, and the reset leaves the counters, their snapshots and LOG_COUNT
+at 0 in either case. A late answer from the core domain to such an access is ignored. An
+access answered with SLVERR leaves the staging register unchanged. STATUS.CORE_READY,
+memory access and COMMAND actions return a few cycles after the core reset is released:
+a memory access or COMMAND write accepted within 2 ``cfg_clk`` cycles of the release is
+answered with SLVERR, and one accepted 8 or more cycles after it is served. A CTRL write
+accepted within 2 cycles of the release is handled as during the reset, and one accepted
+8 or more cycles after it is passed to the core domain.
 
 ``rx_rst_nN`` stops lane N's FIFO writes. The lane is held (STATUS.LANE_HELD) until its
 reset has ended and the core domain has emptied its FIFO through a handshake. While any

@@ -759,7 +759,7 @@ Release 2.0.1 is release 2.0 with four faults at its ports mended, and laid out 
 the 2.0 outline. The mends are a patch to release 1.1's patched sources
 (eco/port_fixes), which the build applies to a copy, and the layout runs release 2.0's
 scripts unchanged on the synthesized copy, into a flow folder of its own. Releases 1.0,
-1.1 and 2.0 keep their sources and layouts, and are still built and signed off.
+1.1 and 2.0 keep their sources.
 
 .. list-table::
    :header-rows: 1
@@ -785,3 +785,49 @@ synthesis script's count) and keeps the 60% starting utilization within its half
 overflow at global routing. The change has its own sign-off configuration,
 signoff/bert_rx_2_0_1.toml, with the same locked limits, the 2.0 die-area goal and a
 planted fault for each mend and for the errored-lanes logic.
+
+Release 2.0.2: register writes across a core_clk pause
+------------------------------------------------------
+
+Release 2.0.2 is release 2.0.1 with two more faults mended, both seen only when core_clk
+stops at an unlucky moment, and laid out again on the 2.0 outline. The mends are a patch
+to release 2.0.1's patched sources (eco/pause_fixes), which the build applies to a copy,
+and the layout runs release 2.0's scripts unchanged on it, into a flow folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Mend
+   * - a read issued after BVALID of a SNAPSHOT or CLEAR_COUNTERS write returns the new
+       snapshot and the cleared counters and bins
+     - the checker returns its command line as seen at the edge that takes the snapshot and
+       clears the counters, one core edge after it first samples the line, and the
+       register side answers once every line that the write raised has come back
+   * - a rising edge of CTRL.CAPTURE_ARM starts a capture at entry 0
+     - every CTRL write raises a held line that the trigger unit returns as seen, and is
+       answered then. The first CTRL write after a cfg or core reset first shows the core
+       what CTRL holds. While the core is in reset, a write that raises CAPTURE_ARM is
+       answered with SLVERR.
+
+The second mend covers every CTRL bit and not CAPTURE_ARM alone. The core domain acts on
+changes of CTRL that it sees at its own edges: the capture starts on a rising CAPTURE_ARM,
+the reference search starts again when CHECK_EN has been 0, and the lane decoders restart
+when ENCODING changes. A value that no core edge samples, because core_clk stops while it
+stands, is lost to all three. Since each CTRL write now waits for the core domain, every
+value written meets at least one core edge. The core-side flop that returns the line
+samples it at the same edge as every flop that follows CTRL, so the answer never comes
+before the core has seen the value. A cfg reset or a core reset can change what the core
+domain has seen without a write, so the next write shows the current value to the core
+first. The other registers that the core domain reads (TRIG_MASK, CAPTURE_POST and
+REF_THRESHOLD) are levels whose changes start nothing, so their writes are still answered
+at once.
+
+A CTRL write now takes a few more ``cfg_clk`` cycles, and one made during a pause is
+answered after the clock restarts, as COMMAND writes already were. The change adds 10
+flops, and synthesis gives 51,613 cells by its own count (51,178 for release 2.0.1). The
+starting utilization is 60.21%, within the half point of the 2.0 target, and the 2.0
+floorplan, grid, spare cells and flow settings hold it with no gcell edge short of
+tracks at global routing. The change has its own sign-off configuration,
+signoff/bert_rx_2_0_2.toml, with the same locked limits, the 2.0 die-area goal and a
+planted fault for each mend, the earlier mends and the errored-lanes logic.
