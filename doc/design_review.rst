@@ -282,7 +282,8 @@ Review of release 2.0.2
 The first RTL of release 2.0.2 (plan, section "Release 2.0.2: register writes across a
 core_clk pause") was reviewed the same way after its first layout, against the
 specification's text on pauses and resets. Each finding changed the RTL or the text
-before the layout that was signed off.
+before the layout that was signed off. Its findings are numbered from 27, after the
+five of the planned software trigger (22 to 26), which wait for that change.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,7 @@ before the layout that was signed off.
      - Severity
      - Fix or reason
      - Covered by
-   * - 22
+   * - 27
      - COMMAND 0x5 or 0x6 with core_clk stopping one edge after the error log has
        returned LOG_CLEAR and before the checker returns SNAPSHOT or CLEAR_COUNTERS.
        The register side took the OR of the returned lines, so BVALID rose inside the
@@ -305,7 +306,7 @@ before the layout that was signed off.
      - The clock_stop run's phase of COMMAND 0x5, 0x6 and 0x7 with core_clk stopping 0
        to 15 edges after the handshake, and the faults check's ``command_any_line``
        (runs/016).
-   * - 23
+   * - 28
      - The first CTRL write after a reset ends its flush handshake as the core domain
        goes into reset. Its second pass then wrote CTRL as a write made during the
        reset and answered OKAY, although the core domain never saw the new value.
@@ -314,7 +315,7 @@ before the layout that was signed off.
        SLVERR, as "Resets" in the interface document states.
      - The resets run's sweep of a core reset across the round trips of first and
        later CTRL writes, and the faults check's ``ctrl_retry_ignored`` (runs/016).
-   * - 24
+   * - 29
      - The interface text said that a capture armed by a CTRL write is running with
        CAPTURE_DONE at 0 when BVALID rises. A trigger already pending with a short
        post-trigger count can end that capture before the response.

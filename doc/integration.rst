@@ -493,3 +493,40 @@ while core_clk is paused, and it is answered with SLVERR while the core domain i
 reset. A memory window access waits until the unit behind it has seen the previous one
 end. While STATUS.CORE_READY is 0, the core-domain fields of STATUS, LOG_COUNT,
 CAPTURE_STOP, the counters and the histograms read 0.
+
+Release 2.0.2
+-------------
+
+Release 2.0.2 is release 2.0.1 with two mends for core_clk pauses (plan, section
+"Release 2.0.2: register writes across a core_clk pause"), laid out again with the 2.0
+scripts. The outline, every pin and its layer, the M9 straps, the keep-outs and the scan
+ports are those of release 2.0, and the LEF abstract is the same file as release 2.0's.
+``make r202-views`` builds its views into build/flow_2_0_2/views. A chip that has
+integrated release 2.0 or 2.0.1 takes release 2.0.2 by swapping the GDS, netlist, SPEF
+and timing models. The figures below come from the whole sign-off of the 2.0.2 layout
+and the own checks on it (runs/016).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0.2
+   * - PHY lane capture timing
+     - doc/phy_lanes_2_0_2.rst, every lane within budget at SS and FF
+   * - clock insertion
+     - doc/clock_insertion_2_0_2.rst; core_clk and cfg_clk at SS 276.1 ps, skew 42.6 ps
+   * - block's drop, VDD and VSS
+     - 7.21 mV (1.14%) at the lane 2 FIFO, 6.49 mV (1.03%) at the lane 1 FIFO
+   * - power of one slice at the workload, SS
+     - 139.6 mW
+   * - scan
+     - 21 chains of 10,900 flops; the core_clk chains hold 636 or 637 flops, the 50
+       spare flops among them
+   * - spare cells
+     - 500 cells in 50 groups, listed in doc/spare_cells_2_0_2.csv; their places differ
+       from release 2.0.1's, because placement ran again
+
+Software sees one change, in the interface specification. A CTRL write is answered
+only once the core domain has seen the new value, so it takes a few more cfg_clk cycles,
+it waits while core_clk is paused, and one that sets CAPTURE_ARM while the core domain
+is in reset is answered with SLVERR and changes nothing.

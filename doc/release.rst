@@ -1,6 +1,49 @@
 bert_rx releases
 ================
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 mends two faults of release 2.0.1 that appear only
+when core_clk pauses at an unlucky moment, and changes nothing else at the ports or in
+the register map:
+
+- a SNAPSHOT or CLEAR_COUNTERS write is answered only after the core edge that takes the
+  snapshot or clears the counters and bins, also when LOG_CLEAR is written with it;
+- every CTRL write waits until the core domain has seen the new value, so a CAPTURE_ARM
+  written 0 and then 1 always starts a capture, and CHECK_EN written 0 and then 1 always
+  restarts the reference search, whether or not core_clk pauses; a CTRL write that sets
+  CAPTURE_ARM while the core domain is in reset is answered with SLVERR.
+
+The mends are a patch to release 2.0.1's patched sources in eco/pause_fixes, with a bench
+patch that adds tests to the copy of the bench. The block was laid out again with
+release 2.0's scripts on the 2.0 outline, pins and grid. It has its own sign-off
+configuration, signoff/bert_rx_2_0_2.toml, with the same locked limits, the 2.0 die-area
+goal and a planted fault for each mend. Its whole sign-off printed SIGNOFF PASS
+(run 037), and every own check passed on its layout (runs/016).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make r202-views`` builds the same set of views as release 2.0's into
+build/flow_2_0_2/views. The LEF abstract is the same file as release 2.0's. The
+integration notes (section "Release 2.0.2") give what moved, and the 2.0.2 tables of
+PHY lane capture timing and clock insertion give the figures of the new layout.
+doc/spare_cells_2_0_2.csv lists the 500 spare cells, whose places differ from release
+2.0.1's.
+
+Estimated or unchecked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for releases 1.0, 1.1, 2.0 and 2.0.1 below holds for release 2.0.2
+too, except the DRC coverage of the earlier layouts, and further:
+
+- DRC has checked 286 of the die's 345 windows so far, with the default draw and
+  15 seeds (run 040), and found no violation. The other windows are not yet checked.
+- The tests of the pause mends catch each planted fault at one point of their sweeps,
+  and the reset sweep of CTRL writes holds the response to SLVERR only where the ports
+  show that the core domain cannot yet have seen the value.
+
 Release 2.0.1
 -------------
 
@@ -44,8 +87,6 @@ except the 2.0 DRC coverage, and further:
 
 - DRC has checked 325 of the die's 345 windows so far, with the default draw and 30
   seeds (run 031), and found no violation. The other 20 windows are not yet checked.
-- The core domain samples the CTRL bits as levels, so a bit that is changed and changed
-  back within one core_clk pause is not seen. The specification states this.
 
 Release 2.0
 -----------
@@ -112,7 +153,8 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make eco-views`` builds the same set of views as release 1.0's into
-build/eco/flow/views. The LEF abstract and the SDC of both modes are the same files as
+build/eco/flow/views, at commit 14f3997 and before; later commits leave the ECO's layout
+steps out of the build. The LEF abstract and the SDC of both modes are the same files as
 release 1.0's. The integration notes (section "Release 1.1") list what moved: at most
 0.1 ps of clock insertion and 0.02 ps in the timing models.
 

@@ -336,3 +336,48 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - not run
      - not measured
      - not counted
+   * - :doc:`034 <016-release-2.0.2>`, bench with the 2.0.2 pause and reset phases, on release 2.0.1's sources and on the mended ones
+     - bench: resets and clock_stop fail on 2.0.1, 12 of 12 pass on 2.0.2
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - not counted
+   * - :doc:`035 <016-release-2.0.2>`, first 2.0.2 sources on the 2.0 outline, layout and sign-off of logic, layout, decks and timing
+     - routed; 21 of 21 checks passed; set aside after the review
+     - 59.6 (flow), 67.5 (sign-off)
+     - 0.0
+     - 7.7 (FF, flow), 7.1 (FF, sign-off)
+     - no edge short of tracks
+     - 0
+     - not recorded
+     - 50,819 / not counted
+   * - :doc:`036 <016-release-2.0.2>`, reviewed 2.0.2 sources, layout
+     - routed, GDS and views
+     - 44.9
+     - 0.0
+     - 29.8 / 8.2
+     - no edge short of tracks; 6 edges one track over the derated capacity
+     - 0
+     - 18,788
+     - 51,613 / 58,779
+   * - :doc:`037 <016-release-2.0.2>`, whole sign-off of run 036's layout with ``--record``
+     - SIGNOFF PASS, own checks pass
+     - 53.5 (sign-off)
+     - 0.0
+     - 29.3 / 7.8 (sign-off)
+     - as run 036
+     - 0
+     - 18,788
+     - 51,598 / 58,779
+   * - :doc:`040 <016-release-2.0.2>`, drc check on the 2.0.2 layout with release 2.0.1's seeds
+     - 15 drc runs so far, all passed; 286 of 345 windows checked with the default draw
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in 286 windows
+     - 18,788
+     - 51,598 / 58,779

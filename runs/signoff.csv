@@ -59,3 +59,18 @@ bert_rx_2_0_1,setup_slack_ns,0.058218
 bert_rx_2_0_1,synth_cells,51163
 bert_rx_2_0_1,timed_endpoints,57082
 bert_rx_2_0_1,wire_length_um,445192
+bert_rx_2_0_2,bench_cycles_per_flit,8
+bert_rx_2_0_2,bench_trigger_latency_cycles,13.02
+bert_rx_2_0_2,cell_area_um2,8722.56
+bert_rx_2_0_2,core_area_um2,30150
+bert_rx_2_0_2,die_area_um2,31712.5
+bert_rx_2_0_2,excepted_endpoints,82800
+bert_rx_2_0_2,exceptions,9
+bert_rx_2_0_2,hold_slack_ns,0.007797
+bert_rx_2_0_2,max_delays_ns,13.6657
+bert_rx_2_0_2,period_ns,0.8887
+bert_rx_2_0_2,power_mw,139.616
+bert_rx_2_0_2,setup_slack_ns,0.053535
+bert_rx_2_0_2,synth_cells,51598
+bert_rx_2_0_2,timed_endpoints,57132
+bert_rx_2_0_2,wire_length_um,464861
