@@ -4,7 +4,7 @@ bert_rx releases
 Release 2.0.2
 -------------
 
-Release 2.0.2 mends two faults of release 2.0.1 that appear only
+Release 2.0.2 is commit 5156677. It mends two faults of release 2.0.1 that appear only
 when core_clk pauses at an unlucky moment, and changes nothing else at the ports or in
 the register map:
 
@@ -19,8 +19,9 @@ The mends are a patch to release 2.0.1's patched sources in eco/pause_fixes, wit
 patch that adds tests to the copy of the bench. The block was laid out again with
 release 2.0's scripts on the 2.0 outline, pins and grid. It has its own sign-off
 configuration, signoff/bert_rx_2_0_2.toml, with the same locked limits, the 2.0 die-area
-goal and a planted fault for each mend. Its whole sign-off printed SIGNOFF PASS
-(run 037), and every own check passed on its layout (runs/016).
+goal and a planted fault for each mend. From a clean checkout of commit 5156677, ``make
+signoff`` printed SIGNOFF PASS with every own check passing (run 038), and the release
+bars passed with nothing open (run 041, runs/016).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -38,8 +39,8 @@ Estimated or unchecked
 Everything listed for releases 1.0, 1.1, 2.0 and 2.0.1 below holds for release 2.0.2
 too, except the DRC coverage of the earlier layouts, and further:
 
-- DRC has checked 286 of the die's 345 windows so far, with the default draw and
-  15 seeds (run 040), and found no violation. The other windows are not yet checked.
+- DRC has checked 328 of the die's 345 windows so far, with the default draw and
+  32 seeds (run 040), and found no violation. The other windows are not yet checked.
 - The tests of the pause mends catch each planted fault at one point of their sweeps,
   and the reset sweep of CTRL writes holds the response to SLVERR only where the ports
   show that the core domain cannot yet have seen the value.

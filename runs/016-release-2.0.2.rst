@@ -1,4 +1,4 @@
-034 to 040: release 2.0.2, register writes across a core_clk pause
+034 to 041: release 2.0.2, register writes across a core_clk pause
 ===================================================================
 
 Release 2.0.1 still answered two kinds of register write before the core domain had
@@ -57,11 +57,15 @@ The first two clock_stop lines are the two cases of the change: a SNAPSHOT answe
 pause five edges after its handshake returned the older snapshot, and a histogram bin
 read 2 after a CLEAR_COUNTERS answered in the pause. The re-arm phase writes CAPTURE_ARM
 0 and then 1 in a pause, and release 2.0.1 answers both writes in the pause, starts no
-capture and sends no trigger. The clock_stop run now takes 3.3 s and the resets run
-2.2 s of Verilator time, against 2.3 s and 1.2 s before. The resets sweep requires
-SLVERR where the reset falls before the core domain can have seen the new value, which
-the ports bound from the two measured round trips: 12 cfg cycles for the first CTRL
-write after a core reset and 6 for a later one, so 6.5 and 0.5 cycles.
+capture and sends no trigger. The clock_stop run now takes 3.3 s and the resets run 2.2
+s of Verilator time, against 2.3 s and 1.2 s before. The resets sweep requires SLVERR
+where the reset falls before the core domain can have seen the new value, which the
+ports bound from the two measured round trips: 12 cfg cycles for the first CTRL write
+after a core reset and 6 for a later one, so 6.5 and 0.5 cycles. Where the reset falls
+after the response, the sweep requires OKAY. No bad design was found that breaks that
+rule alone, and a copy of the bench that takes each latency as 6 cycles shorter fails it
+(``answered before the core reset 7.12 cfg cycles after its handshake: BRESP 2, expected
+OKAY``).
 
 Run 035: the first 2.0.2 layout
 -------------------------------
@@ -168,25 +172,78 @@ unit benches.
      - 15.49
      - 15.49
 
+Run 038: make signoff from a clean clone
+----------------------------------------
+
+``make signoff`` ran at commit 5156677 in a fresh clone beside the project, with build/
+an empty folder, and took 27 minutes 48 seconds, with the DRC runs of run 040 and the
+start of run 039 beside it. The routed DEF and GDS came out byte for byte those of runs
+036 and 037 and of every DRC run of run 040 (SHA-256 3f401559... and 4bc744f4...). The
+sign-off printed SIGNOFF PASS, every own check passed, both equivalence proofs passed,
+the unit benches passed, and the clone was left without a changed file.
+
+.. code-block:: text
+
+   run 038, make signoff at commit 5156677
+   PASS  bench        20 of 20 items passed, 498 s
+   PASS  drc          3 of 3 items passed, 737 s
+   PASS  mutants      2 of 2 items passed, 871 s
+   PASS  faults       16 of 16 items passed, 157 s
+   SIGNOFF PASS bert_rx_2_0_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS slvt: 5.68% of 58779 cells are SLVT, limit 35%
+   PASS clocks: 35 groups in 5 dumps within the limits
+   PASS phy: all 4 lanes within budget at SS and FF
+   XCHECK PASS: 609 checks over 433 core and 217 cfg cycles, no control output unknown
+   PASS scan: 21 chains of 10900 flops are wired as listed and shift their pattern through
+   spare_cells: 50 groups, 500 cells written to doc/spare_cells_2_0_2.csv
+
+Run 039: CI
+-----------
+
+``.ci/run`` in a fresh clone of commit 5156677 with an empty HOME passed all 25 steps in
+6 minutes 1 second, beside the layout steps of run 038. Its release 2.0.2 lane ran the
+lock, design, bench, mutants and coverage checks (280 s), with 29 of 30 and 17 of 20
+mutants caught.
+
+Run 041: the release bars
+-------------------------
+
+``signoff run signoff/bert_rx_2_0_2.toml --release -j 8`` ran on run 038's build in the
+clean clone once run 038 had ended. It took 18 minutes 48 seconds and printed SIGNOFF
+PASS with 30 checks, the record check among them (17 of 17 figures within 2% of
+runs/signoff.csv), and nothing open.
+
+.. code-block:: text
+
+   run 041, signoff run signoff/bert_rx_2_0_2.toml --release
+   PASS  drc          3 of 3 items passed, 803 s
+   PASS  mutants      2 of 2 items passed, 935 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 184 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bert_rx_2_0_2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Run 040: DRC windows of the 2.0.2 layout
 ----------------------------------------
 
 The 2.0.2 die is the 2.0 die, so the full runs use release 2.0.1's seeds in the order of
-its greedy cover, three threads each, two at a time:
+its greedy cover, and then the seeds that its probes gave for the windows it had left,
+three threads each, one to three runs at a time:
 
 .. code-block:: text
 
    signoff run signoff/bert_rx_2_0_2.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_2_seedN
 
-The full runs so far, seeds 107, 109, 4, 619, 225, 254, 15, 272, 98, 547, 408, 100, 2,
-32 and 56, each passed its three items with drc_violations 0, in 562 to 617 s, and
-their stock markers, in the 13 rules that stock blocks break too and that the check does
-not judge, ranged from 38,590 to 44,848. With run 037's default draw they checked 286 of
-the 345 windows:
+The 32 full runs so far, seeds 107, 109, 4, 619, 225, 254, 15, 272, 98, 547, 408, 100,
+2, 32, 56, 246, 118, 368, 425, 297, 433, 636, 76, 693, 414, 6, 69, 31, 586, 352, 373 and
+625, each passed its three items with drc_violations 0, in 558 to 650 s, and their stock
+markers, in the 13 rules that stock blocks break too and that the check does not judge,
+ranged from 37,870 to 46,216. With run 037's default draw they checked 328 of the 345
+windows:
 
 .. code-block:: text
 
    python3 scripts/drc_windows.py build/signoff/bert_rx_2_0_2/drc build/signoff/drc_2_0_2_seed*/drc --def build/flow_2_0_2/final/bert_rx.def
-   FAIL drc_windows: 286 of 345 windows checked, 59 never
+   FAIL drc_windows: 328 of 345 windows checked, 17 never
 
-The other 59 windows are not yet checked, and the runs go on.
+The other 17 windows are not yet checked.

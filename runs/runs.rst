@@ -372,12 +372,39 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0
      - 18,788
      - 51,598 / 58,779
+   * - :doc:`038 <016-release-2.0.2>`, make signoff from a clean clone of commit 5156677
+     - SIGNOFF PASS, own checks pass, layout byte for byte that of run 037
+     - 53.5 (sign-off)
+     - 0.0
+     - 29.3 / 7.8 (sign-off)
+     - as run 036
+     - 0
+     - 18,788
+     - 51,598 / 58,779
+   * - :doc:`039 <016-release-2.0.2>`, CI in a fresh clone of commit 5156677, three lanes side by side
+     - 25 of 25 steps passed in 6 min 1 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+     - not counted
+   * - :doc:`041 <016-release-2.0.2>`, release bars on run 038's build
+     - SIGNOFF PASS, 30 checks, record 17 of 17, nothing open
+     - 53.5 (sign-off)
+     - 0.0
+     - 29.3 / 7.8 (sign-off)
+     - as run 036
+     - 0
+     - 18,788
+     - 51,598 / 58,779
    * - :doc:`040 <016-release-2.0.2>`, drc check on the 2.0.2 layout with release 2.0.1's seeds
-     - 15 drc runs so far, all passed; 286 of 345 windows checked with the default draw
+     - 32 drc runs so far, all passed; 328 of 345 windows checked with the default draw
      - not timed
      - not timed
      - not timed
      - not routed again
-     - 0 in 286 windows
+     - 0 in 328 windows
      - 18,788
      - 51,598 / 58,779

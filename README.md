@@ -14,12 +14,12 @@ The picture is the routed layout of release 2.0.2, drawn by flow/picture.tcl at 
 pixel without the supply straps (`make r202-layout-picture`). Releases 1.0 and 1.1 have
 the larger outline of doc/bert_rx_layout.png.
 
-**Release 2.0.2 is signed off in a first run, and not yet declared.** Its whole
-sign-off (`signoff run signoff/bert_rx_2_0_2.toml -j 8 --record`) printed SIGNOFF PASS
-on the layout that this commit builds, with all 16 planted faults caught, and every own
-check passed on that layout (run 037). The rebuild from a clean clone and CI of this
-commit are still to run. Release 2.0.1 (commit `14f3997`) stays the signed-off release
-until then.
+**Release 2.0.2 is commit `5156677`, and it is signed off.** From a clean checkout of
+that commit, `make signoff` printed SIGNOFF PASS with all 16 planted faults caught,
+every own check passed and the layout came out byte for byte that of the first
+sign-off (run 038), `signoff run signoff/bert_rx_2_0_2.toml --release` passed with
+nothing open (run 041), and CI passed (run 039). Release 2.0.2 replaces release 2.0.1
+for new integrations.
 
 Release 2.0.2 is release 2.0.1 with two mends for core_clk pauses, laid out again on the
 2.0 outline from the patched sources (eco/pause_fixes). A SNAPSHOT or CLEAR_COUNTERS
@@ -40,7 +40,7 @@ and 2.0.1 (run 032).
 
 ## Release 2.0.2: targets and results
 
-Figures from runs 034 to 037 and 040 on the layout that this commit builds (runs/016 has
+Figures from runs 034 to 041 on the layout that commit `5156677` builds (runs/016 has
 the records).
 
 | Target | Limit | Measured | Source |
@@ -61,7 +61,7 @@ the records).
 | Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,900 flops, all flushed | floorplan check, scripts/check_scan.py |
 | Coverage of lines and branches | at least 90% | 98.1%, 97.7% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| DRC | no violation in any window | none; 286 of the 345 windows checked so far (default draw and 15 seeds, run 040) | sign-off `drc`, scripts/drc_windows.py |
+| DRC | no violation in any window | none; 328 of the 345 windows checked so far (default draw and 32 seeds, run 040) | sign-off `drc`, scripts/drc_windows.py |
 
 All timing, power and IR figures through the SRAM macros rest on their typical-only
 views and are estimates.
@@ -89,27 +89,28 @@ faults of the errored-lanes logic and of each mend, which the sign-off plants an
 bench catches, and DRC of every window of the release 1.1 and 2.0 layouts (runs/011 and
 runs/014).
 
-Open: DRC of the release 2.0.2 layout has checked 286 of its 345 windows so far (run
+Open: DRC of the release 2.0.2 layout has checked 328 of its 345 windows so far (run
 040), with no violation, and release 2.0.1's 325 (run 031). The release bars of 2.0.1
-and 2.0.2 (`signoff run ... --release`) have not been run; their whole sign-offs have.
-Release 1.0's layout was checked by DRC on the 84 windows of its default draw alone. The
-drc check does not judge the markers of the 13 to 16 rules that stock blocks of the kit
-break too, and takes the SRAM macros as black boxes. Known weaknesses: the SRAM views
-are typical only; the equivalence proofs hold with scan_en at 0; mutant 9 shortens a
-lane's recovery in a way no check from the ports can see; the locked limits give the
-lane budgets against the pin only in mode `func`; the tiling of four slices is the
-block's proposal to chip integration; the spare cells have not yet been used in a
-metal-only change. The bench's exact-sum test of SNAPSHOT with CLEAR_COUNTERS runs in
-1b/1b only and leaves JOIN_CYCLES, the per-lane counters and the histograms out of its
-sums. The 2.0.2 pause tests stop core_clk for 40 cycles each, see a CHECK_EN restart
-through LOG_COUNT alone, read one histogram bin inside the pause, and catch each planted
-fault at one point of their sweeps. The sweep of a core reset across a CTRL write
-requires SLVERR only where the ports show that the core cannot yet have seen the value
-(before 6.5 cfg cycles for the first write after a reset, before 0.5 for a later one),
-takes the second pass of a first write to be as long as a later write, and its check
-that a write answered before the reset is OKAY has not been seen to fail on a bad
-design. The review findings 22 to 26 of the planned software trigger (a metal-only
-change on the spare cells of release 2.0) wait for that change.
+(`signoff run ... --release`) has not been run; its whole sign-off has. Release 1.0's
+layout was checked by DRC on the 84 windows of its default draw alone. The drc check
+does not judge the markers of the 13 to 16 rules that stock blocks of the kit break too,
+and takes the SRAM macros as black boxes. Known weaknesses: the SRAM views are typical
+only; the equivalence proofs hold with scan_en at 0; mutant 9 shortens a lane's recovery
+in a way no check from the ports can see; the locked limits give the lane budgets
+against the pin only in mode `func`; the tiling of four slices is the block's proposal
+to chip integration; the spare cells have not yet been used in a metal-only change. The
+bench's exact-sum test of SNAPSHOT with CLEAR_COUNTERS runs in 1b/1b only and leaves
+JOIN_CYCLES, the per-lane counters and the histograms out of its sums. The 2.0.2 pause
+tests stop core_clk for 40 cycles each, see a CHECK_EN restart through LOG_COUNT alone,
+read one histogram bin inside the pause, and catch each planted fault at one point of
+their sweeps. The sweep of a core reset across a CTRL write requires SLVERR only where
+the ports show that the core cannot yet have seen the value (before 6.5 cfg cycles for
+the first write after a reset, before 0.5 for a later one), takes the second pass of a
+first write to be as long as a later write, and its check that a write answered before
+the reset is OKAY has been seen to fail only on a bench copy that takes the write
+latency as 6 cycles shorter, not on a bad design. The review findings 22 to 26 of the
+planned software trigger (a metal-only change on the spare cells of release 2.0) wait
+for that change.
 
 ## Building and testing
 
