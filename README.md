@@ -61,7 +61,7 @@ the records).
 | Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,900 flops, all flushed | floorplan check, scripts/check_scan.py |
 | Coverage of lines and branches | at least 90% | 98.1%, 97.7% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| DRC | no violation in any window | none; 328 of the 345 windows checked so far (default draw and 32 seeds, run 040) | sign-off `drc`, scripts/drc_windows.py |
+| DRC | no violation in any window | none; 343 of the 345 windows checked so far (default draw and 46 seeds, run 040) | sign-off `drc`, scripts/drc_windows.py |
 
 All timing, power and IR figures through the SRAM macros rest on their typical-only
 views and are estimates.
@@ -89,9 +89,9 @@ faults of the errored-lanes logic and of each mend, which the sign-off plants an
 bench catches, and DRC of every window of the release 1.1 and 2.0 layouts (runs/011 and
 runs/014).
 
-Open: DRC of the release 2.0.2 layout has checked 328 of its 345 windows so far (run
+Open: DRC of the release 2.0.2 layout has checked 343 of its 345 windows so far (run
 040), with no violation, and release 2.0.1's 325 (run 031). The release bars of 2.0.1
-(`signoff run ... --release`) has not been run; its whole sign-off has. Release 1.0's
+(`signoff run ... --release`) have not been run; its whole sign-off has. Release 1.0's
 layout was checked by DRC on the 84 windows of its default draw alone. The drc check
 does not judge the markers of the 13 to 16 rules that stock blocks of the kit break too,
 and takes the SRAM macros as black boxes. Known weaknesses: the SRAM views are typical
