@@ -234,19 +234,24 @@ three threads each, one to three runs at a time:
 
    signoff run signoff/bert_rx_2_0_2.toml --only drc --seed N -j 3 --out build/signoff/drc_2_0_2_seedN
 
-The 46 full runs so far, seeds 107, 109, 4, 619, 225, 254, 15, 272, 98, 547, 408, 100,
+After the first 46 runs, windows (2,13) and (11,3), counted in columns from the west
+and rows from the south, were still unchecked: the first has 40 logic cells and 66% of
+its area under an SRAM, the second no logic cell and 92% under an SRAM, and the draw
+seldom picks windows under the macros. The check was started for seeds 709 to 796, one
+thread each, and each run was stopped once its window clips were written, about a minute
+in and before the deck had judged them. Seed 717 drew both windows (and seeds 713, 734,
+751 and 771 the first, 776 the second), so seed 717 ran in full as the 47th run.
+
+The 47 full runs, seeds 107, 109, 4, 619, 225, 254, 15, 272, 98, 547, 408, 100,
 2, 32, 56, 246, 118, 368, 425, 297, 433, 636, 76, 693, 414, 6, 69, 31, 586, 352, 373,
-625, 480, 192, 644, 356, 88, 358, 366, 110, 556, 448, 212, 360, 375 and 120, each passed
-its three items with drc_violations 0, in 558 to 705 s, and their stock markers, in the
-13 rules that stock blocks break too and that the check does not judge, ranged from
-37,725 to 46,216. With run 037's default draw they checked 343 of the 345 windows:
+625, 480, 192, 644, 356, 88, 358, 366, 110, 556, 448, 212, 360, 375, 120 and 717, each
+passed its three items with drc_violations 0, in 558 to 705 s, and their stock markers,
+in the 13 rules that stock blocks break too and that the check does not judge, ranged
+from 37,725 to 46,216. With run 037's default draw they checked all 345 windows:
 
 .. code-block:: text
 
    python3 scripts/drc_windows.py build/signoff/bert_rx_2_0_2/drc build/signoff/drc_2_0_2_seed*/drc --def build/flow_2_0_2/final/bert_rx.def
-   FAIL drc_windows: 343 of 345 windows checked, 2 never
+   PASS drc_windows: all 345 windows checked
 
-The other 2 windows are not yet checked: (2,13), with 40 logic cells and 66% of its
-area under an SRAM, and (11,3), with no logic cell and 92% under an SRAM, counted in
-columns from the west and rows from the south (``--describe``). The draw seldom picks
-windows under the macros, and none of these 46 seeds drew either.
+Every window of the die was checked at least once, with no violation.

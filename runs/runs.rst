@@ -399,12 +399,12 @@ tracks, and DRC counts the detailed router's markers. Area counts cells and macr
      - 0
      - 18,788
      - 51,598 / 58,779
-   * - :doc:`040 <016-release-2.0.2>`, drc check on the 2.0.2 layout with release 2.0.1's seeds
-     - 46 drc runs so far, all passed; 343 of 345 windows checked with the default draw
+   * - :doc:`040 <016-release-2.0.2>`, drc check on the 2.0.2 layout with release 2.0.1's seeds and a probed one
+     - 47 drc runs, all passed; all 345 windows checked with the default draw
      - not timed
      - not timed
      - not timed
      - not routed again
-     - 0 in 343 windows
+     - 0 in all 345 windows
      - 18,788
      - 51,598 / 58,779

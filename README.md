@@ -61,7 +61,7 @@ the records).
 | Scan chains | core_clk chains at most 700 flops, every chain flushed | 21 chains of 10,900 flops, all flushed | floorplan check, scripts/check_scan.py |
 | Coverage of lines and branches | at least 90% | 98.1%, 97.7% | sign-off `coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` |
-| DRC | no violation in any window | none; 343 of the 345 windows checked so far (default draw and 46 seeds, run 040) | sign-off `drc`, scripts/drc_windows.py |
+| DRC | no violation in any window | none; all 345 windows checked, each at least once (default draw and 47 seeds, run 040) | sign-off `drc`, scripts/drc_windows.py |
 
 All timing, power and IR figures through the SRAM macros rest on their typical-only
 views and are estimates.
@@ -81,36 +81,35 @@ runs/ has the records and doc/release.rst the release notes.
 ## What is closed and what is open
 
 Closed: the specification and review table, the full RTL, its reference model and bench
-(12 runs), the constraints by mode, synthesis at the planned size, the floorplans of both
-outlines, grids, scan, clock trees, routing and GDS, the ECO stage, the hand-off views
-with the integration notes, the PHY lane tables and the spare-cell lists, releases 1.0,
-1.1, 2.0, 2.0.1 and 2.0.2 with their sign-off configurations and runs, the planted
+(12 runs), the constraints by mode, synthesis at the planned size, the floorplans of
+both outlines, grids, scan, clock trees, routing and GDS, the ECO stage, the hand-off
+views with the integration notes, the PHY lane tables and the spare-cell lists, releases
+1.0, 1.1, 2.0, 2.0.1 and 2.0.2 with their sign-off configurations and runs, the planted
 faults of the errored-lanes logic and of each mend, which the sign-off plants and the
-bench catches, and DRC of every window of the release 1.1 and 2.0 layouts (runs/011 and
-runs/014).
+bench catches, and DRC of every window of the release 1.1, 2.0 and 2.0.2 layouts
+(runs/011, runs/014 and runs/016).
 
-Open: DRC of the release 2.0.2 layout has checked 343 of its 345 windows so far (run
-040), with no violation, and release 2.0.1's 325 (run 031). The release bars of 2.0.1
-(`signoff run ... --release`) have not been run; its whole sign-off has. Release 1.0's
-layout was checked by DRC on the 84 windows of its default draw alone. The drc check
-does not judge the markers of the 13 to 16 rules that stock blocks of the kit break too,
-and takes the SRAM macros as black boxes. Known weaknesses: the SRAM views are typical
-only; the equivalence proofs hold with scan_en at 0; mutant 9 shortens a lane's recovery
-in a way no check from the ports can see; the locked limits give the lane budgets
-against the pin only in mode `func`; the tiling of four slices is the block's proposal
-to chip integration; the spare cells have not yet been used in a metal-only change. The
-bench's exact-sum test of SNAPSHOT with CLEAR_COUNTERS runs in 1b/1b only and leaves
-JOIN_CYCLES, the per-lane counters and the histograms out of its sums. The 2.0.2 pause
-tests stop core_clk for 40 cycles each, see a CHECK_EN restart through LOG_COUNT alone,
-read one histogram bin inside the pause, and catch each planted fault at one point of
-their sweeps. The sweep of a core reset across a CTRL write requires SLVERR only where
-the ports show that the core cannot yet have seen the value (before 6.5 cfg cycles for
-the first write after a reset, before 0.5 for a later one), takes the second pass of a
-first write to be as long as a later write, and its check that a write answered before
-the reset is OKAY has been seen to fail only on a bench copy that takes the write
-latency as 6 cycles shorter, not on a bad design. The review findings 22 to 26 of the
-planned software trigger (a metal-only change on the spare cells of release 2.0) wait
-for that change.
+Open: DRC of the release 2.0.1 layout has checked 325 of its 345 windows (run 031), with
+no violation. The release bars of 2.0.1 (`signoff run ... --release`) have not been run;
+its whole sign-off has. Release 1.0's layout was checked by DRC on the 84 windows of its
+default draw alone. The drc check does not judge the markers of the 13 to 16 rules that
+stock blocks of the kit break too, and takes the SRAM macros as black boxes. Known
+weaknesses: the SRAM views are typical only; the equivalence proofs hold with scan_en at
+0; mutant 9 shortens a lane's recovery in a way no check from the ports can see; the
+locked limits give the lane budgets against the pin only in mode `func`; the tiling of
+four slices is the block's proposal to chip integration; the spare cells have not yet
+been used in a metal-only change. The bench's exact-sum test of SNAPSHOT with
+CLEAR_COUNTERS runs in 1b/1b only and leaves JOIN_CYCLES, the per-lane counters and the
+histograms out of its sums. The 2.0.2 pause tests stop core_clk for 40 cycles each, see
+a CHECK_EN restart through LOG_COUNT alone, read one histogram bin inside the pause, and
+catch each planted fault at one point of their sweeps. The sweep of a core reset across
+a CTRL write requires SLVERR only where the ports show that the core cannot yet have
+seen the value (before 6.5 cfg cycles for the first write after a reset, before 0.5 for
+a later one), takes the second pass of a first write to be as long as a later write, and
+its check that a write answered before the reset is OKAY has been seen to fail only on a
+bench copy that takes the write latency as 6 cycles shorter, not on a bad design. The
+review findings 22 to 26 of the planned software trigger (a metal-only change on the
+spare cells of release 2.0) wait for that change.
 
 ## Building and testing
 
